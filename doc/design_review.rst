@@ -1,0 +1,161 @@
+Dhahran-DIT design review
+=========================
+
+The plan was reviewed before design work began, in independent passes that read
+only the requirements and the plan. Each pass looked for one kind of failure
+across the whole design: ordinary operation, then limits, errors and mode
+changes, then budgets. Cases were worked by hand and nothing was run. Every
+fault below was shown with a concrete failing case, and its fix is now part of
+the specification. Rows R1 to R10 come from that review. A second review of the
+plan found the four faults S1 to S4.
+
+The covering runs are testbench runs (``+test=`` name). The run stalls is made
+with seeds 1 and 2. A row is closed when its covering run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 35 12
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With keep_features on and each gradient returned as soon as its packed
+       output ends, forward and backward jobs alternate. Every interval is then
+       9,216 + 16,448 = 25,664 cycles, read against 9,600 and 18,000. An exact
+       check against 9,216 also fails, because each interval holds the gap
+       between jobs.
+     - high
+     - The workload has a forward phase and a backward phase, and each figure
+       is taken within its own phase. The model computes every interval with
+       its gaps and the testbench compares exactly.
+     - workload
+   * - R2
+     - Four held samples, gradients back to back, embeddings flowing. Band 0
+       of the next gradient can be written only about 33 cycles after the
+       previous job's last read of the gradient matrix, so at idle "band 0
+       written" is false and a ready forward job runs first. The backward
+       interval grows to 25,664 cycles.
+     - medium
+     - A backward job is eligible once its gradient has begun to arrive. The
+       unpacker takes the next dense beats and band 0 early, and the array
+       waits for band 0.
+     - busy
+   * - R3
+     - At PE_ROWS 5 (10 PEs) forward takes 7,936 cycles against 7,680, and
+       backward 14,400 against 14,400 with no room for the gap. At PE_ROWS 6
+       (12 PEs) forward takes 6,912 against 6,400 and backward 12,352 against
+       12,000.
+     - medium
+     - PE_ROWS is 4 (3 also meets the limits). A larger array needs a new
+       mapping whose counts the model checks first.
+     - model count at PE_ROWS 4 against 8/P, workload (pe_count)
+   * - R4
+     - A dense gradient element of +infinity is the column operand of the
+       dense step. Rows 1 to 3 multiply it by a row operand of 0 and become
+       NaN, although their true sums are finite.
+     - medium
+     - An accumulate enable travels with the row operand and is low for rows 1
+       to 3 in the dense step.
+     - special
+   * - R5
+     - emb_in_ready comes from a register with a synchronous reset. rst_n
+       falls 0.3 ns after edge *k*, and at edge *k*\ +1 the source sees valid
+       and ready while ingest resets, so the beat is lost. Output valids and
+       AXI readies fail the same way.
+     - high
+     - Every ready and valid output is the AND of its boundary register and
+       its domain's synchronizer output.
+     - core_reset, axi_reset, reset_length
+   * - R6
+     - An ICGx1 driving the 25 fF macro clock pin gives about 220 ps of slew
+       at the typical corner against 60 ps. The tree builder skips a net with
+       one sink, and the gate's unbalanced delay adds to the 50 ps of hold
+       that every macro input needs.
+     - high
+     - An ICGx8DC-class gate (or a gate and a clock buffer) beside each clock
+       pin, its delay balanced into the tree, and room for hold buffers at the
+       channel mouths.
+     - clock slew and hold of the first routed run (not yet run)
+   * - R7
+     - The kit's model of fakeram_256x128 ORs each write into the old word.
+       Bits written as 0 into a fresh memory stay unknown, and when sample 4
+       reuses slot 0 a read returns old OR new.
+     - high
+     - The project models both macros itself, with an overwriting write, and
+       uses these models in every simulation.
+     - workload (every slot reused with different data)
+   * - R8
+     - With framing by beat count, a core reset alone after embedding beat 99
+       makes the tile take source beat 100 as beat 0. Every later sample is
+       then 156 beats of one source sample and 100 of the next, for good. The
+       gradient stream and a single slipped beat behave alike.
+     - high
+     - ``_last`` frames the input streams. An early or missing ``_last``
+       discards the sample and realigns, and a discarded gradient releases
+       held samples.
+     - core_reset, framing
+   * - R9
+     - keep_features is off and samples S1 to S4 are queued. A write of keep
+       on, meant for training sample T1, is taken by S2 to S4 at their forward
+       starts. The gradient of T1 then pairs with S2, and four held inference
+       samples can deadlock a host that waits for two training outputs.
+     - high
+     - The bit is latched into the slot at the sample's first ingest beat. A
+       later write or an AXI reset does not change a filling or queued slot.
+     - keep
+   * - R10
+     - Band 0 arrives, the backward job starts, and grad_in then stalls for
+       3,000 cycles. After row block 0 (2,112 cycles) row block 1 reads
+       sub-blocks that still hold the previous sample's values.
+     - medium
+     - One written bit per band. Row block *r* starts only after band *r* is
+       written.
+     - gradstall
+   * - S1
+     - After a core reset alone, a gradient source that was not reset returns
+       the complete, correctly framed gradient of a sample that the reset
+       lost. It would be paired with a new sample.
+     - high
+     - core_reset_seen (reset value 1) keeps emb_in_ready low and drains every
+       gradient as an orphan until software clears it.
+     - core_reset
+   * - S2
+     - rst_n has no timing budget. An asynchronous assertion reaches the ready
+       and valid outputs at any time, including inside the neighbours' setup
+       window.
+     - high
+     - The synchronizers (plain flops) synchronize assertion as well as
+       release, and the port gates and internal resets come from their
+       registered output. The outputs then change only just after a clock
+       edge and are timed. The minimum reset length covers the synchronizer.
+     - reset_length, static timing of the port paths
+   * - S3
+     - A missing gradient ``_last`` discards two gradients but releases only
+       one held sample, so every later gradient pairs with the wrong sample.
+     - high
+     - For *n* discarded beats, max(1, floor(*n*/39)) held samples are
+       released, oldest first.
+     - framing
+   * - S4
+     - A gradient can fail framing after its backward job has already sent
+       part of its output.
+     - high
+     - The first output beat of a backward job waits until its gradient's
+       last beat is taken with a correct ``_last``. On a framing error the job
+       is aborted and its results are dropped.
+     - framing, gradstall
+
+The first review also checked the following and found them sound: the bank
+addressing and read bandwidth, the band sizes of the packer and its 31 triangle
+beats, the 64 words of the gradient matrix and their band dependencies, the
+gradient arithmetic, the drain and reorder rates, the cycle arithmetic at 8
+PEs, the read cycle at the slow corner (about 490 ps of about 1,030 ps,
+estimate), the outline and bank row width, the pin counts per edge, the channel
+tracks, and the macro IR drop (about 10 mV, estimate, under the 3% limit).
+
+The runs stalls and axi cover no single row. They check flow control on all
+four streams under random stalls and the register rules of the Dhahran-DIT
+interface document.

@@ -1,0 +1,593 @@
+Dhahran-DIT specification
+=========================
+
+Design
+------
+
+Dhahran-DIT (``dit_tile``) is the pairwise dot-interaction tile of the
+recommendation training accelerator. Each compute die carries 64 of them. The
+tile is built flat as one level on ASAP7 for 900 MHz at the SS corner (0.63 V,
+100 C). It is planned at about 50,000 placed instances and holds nine SRAM
+macros.
+
+A sample is 32 feature vectors of 128 BF16 elements (65,536 bits), and feature
+0 is the dense output of the bottom MLP. The tile stores four samples at a
+time, so that the backward pass can reuse the features without a second
+transfer.
+
+In the forward pass the tile takes a sample on the embedding stream, forms the
+dot products of every pair of distinct features, and sends feature 0 followed
+by the 496 upper-triangle products rounded to BF16. In the backward pass it
+takes the gradient of that packed vector, mirrors the triangle into a symmetric
+32 x 32 matrix S, and computes the embedding gradient E = S X from the stored
+features X, with the dense gradient added into row 0. E leaves on a fourth
+stream. Every product of two BF16 operands is exact in FP32, and the products
+are accumulated in FP32 in a fixed order.
+
+The stream formats, numerics, registers and reset behaviour are defined in the
+Dhahran-DIT interface document. This document gives how the tile is built and
+why.
+
+Units
+-----
+
+Each unit is one module in its own file. The processing element is built
+first, because its accumulator loop decides whether 1.111 ns holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - module
+     - function
+   * - dit_tile
+     - top level and port registers
+   * - dit_pe, dit_bf16_mul, dit_fp32_add
+     - processing element, BF16 multiplier, two-stage FP32 adder
+   * - dit_pe_array
+     - PE_ROWS x 2 array and its drain chain
+   * - dit_operand_steer
+     - read select, read register, lane buffers, array edge registers
+   * - dit_bank_pair
+     - two bank wrappers with their address, write data and pair select
+   * - dit_sequencer
+     - slot ring, job selection, block loops, addresses
+   * - dit_ingest
+     - embedding stream into the banks
+   * - dit_packer, dit_bf16_round
+     - rounding, band buffer, feature-0 re-read, packed output funnel
+   * - dit_grad_unpack
+     - dense buffer, band buffer, gradient matrix writes
+   * - dit_grad_out
+     - 4 x 16 reorder buffer and gradient output stream
+   * - dit_axil_slave, dit_regs, dit_counters
+     - AXI4-Lite slave, registers, counters and status
+   * - dit_stream_skid
+     - two-entry boundary skid buffer
+   * - dit_sram_256x128, dit_sram_64x256, dit_clock_gate, dit_clock_mux,
+       dit_reset_sync
+     - wrappers of the macros, clock gates, test clock mux and reset
+       synchronizers
+
+Operand pipeline
+----------------
+
+Slot *s* uses banks 2\ *s* and 2\ *s*\ +1. Embedding beat *b* is written to
+address *b* of both banks in the same cycle, lanes 0 to 7 to bank 2\ *s* and
+lanes 8 to 15 to bank 2\ *s*\ +1. A bank read therefore returns one 128-bit
+chunk, eight elements of one feature.
+
+The path from the bank address to the array has exactly four register stages.
+No stage may be added, because the cycle counts rest on this latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 35 57
+
+   * - edge
+     - register
+     - logic in the cycle before it
+   * - 0
+     - bank address register, per bank at its channel
+     - the sequencer issues address, ce and the clock-gate enable
+   * - 1
+     - inside the macro
+     - macro access
+   * - 2
+     - read register, 128 bits, one for the tile
+     - macro output, pair select (2:1 at each pair's channel), sample select
+       (4:1) and their wire
+   * - 3
+     - steering lane buffers
+     - the word is routed to the lane of its feature (forward) or element
+       block (backward)
+   * - 4
+     - array edge registers
+     - one BF16 element per row lane and per column lane
+
+The eight macros present 1,024 read bits. The pair select reduces them to four
+128-bit buses at the channels, and the sample select picks one at the centre
+of the bank row. In the forward pass each of the eight lanes (four row and four
+column features) reads one chunk every 16 cycles, all from the same bank, so
+the read port is half used. In the backward pass one chunk of feature *j* is
+read every step for the column operands, and the gradient matrix supplies one
+word every four steps for the row operands.
+
+Compute array
+-------------
+
+The array has PE_ROWS x 2 processing elements, with PE_ROWS = 4. Row operands
+enter at the west edge and move east one PE a cycle. Column operands enter at
+the north edge and move south. Each PE multiplies two BF16 operands exactly
+into FP32 and adds the product into an FP32 accumulator. The adder is a
+two-stage pipeline, so each PE works on two outputs in alternate cycles
+(phases A and B of a step). The loop then closes in two cycles and the result
+is exactly the sequential FP32 sum. An output block is 4 x 4, four rows against
+four columns with two columns per PE column.
+
+After the last step of a block each PE moves its two results into a drain
+register and starts the next block in the next cycle. Results leave on a drain
+chain at one per cycle, so the 16 results of a block need 16 cycles against the
+64 or more that a block lasts.
+
+In the forward pass block (*R*, *C*) computes D[4\ *R*\ +\ *i*][4\ *C*\ +\ *j*]
+over 128 element steps, with X[4\ *R*\ +\ *i*][*e*] as row operand and
+X[4\ *C*\ +\ *j*][*e*] as column operand.
+
+In the backward pass block (*R*, *Q*) computes E[4\ *R*\ +\ *i*][4\ *Q*\ +\ *j*]
+over 32 steps *j'*, with S[4\ *R*\ +\ *i*][*j'*] as row operand and
+X[*j'*][4\ *Q*\ +\ *j*] as column operand. Blocks of row block 0 have one more
+step in front, the dense step, with 1.0 as the row operand of row 0 and g0 as
+the column operand. An accumulate enable travels with the row operand and is
+low for rows 1 to 3 in that step, so they keep their sums. Otherwise a dense
+gradient of infinity times their row operand of 0 would make them NaN.
+
+Output and gradient units
+-------------------------
+
+**Packer.** The packed output of a sample is the 8 beats of feature 0, read
+again from the banks, followed by 31 beats of the triangle. The blocks of one
+row block fill a band buffer of 4 rows x 32 entries (2,048 bits), which is
+sent in packed order once the band is complete. The funnel that turns a band
+into beats is the wide select of the packer and may be pipelined freely.
+
+**Gradient unpacker.** The first 8 beats of a gradient go to the dense buffer
+(2,048 bits). The remaining entries arrive band by band, where band *r* is
+packed rows 4\ *r* to 4\ *r*\ +3. Each complete band is written to the gradient
+matrix ``u_gmat`` as its 4 x 4 sub-blocks and their transposes, with zeros on
+the diagonal, so every word is written once. Word 8\ *r*\ +\ *c* holds
+sub-block (*r*, *c*) of S, entry (*i*, *j*) at bits 16(4\ *i*\ +\ *j*)+15 :
+16(4\ *i*\ +\ *j*). Band *r* takes 15 - 2\ *r* words (8 - *r* sub-blocks and
+7 - *r* transposes), 64 words in all.
+
+Row block *r* of the backward pass needs bands 0 to *r* only, so compute starts
+after band 0 and the later bands are unpacked while it runs. The unpacker takes
+the next sample's dense beats once the running job has finished row block 0,
+and its band 0 once the current band 7 is written. It writes ``u_gmat`` for the
+next sample only after the running job's last read of it, and the array's reads
+always have priority over its writes.
+
+**Gradient output.** A backward block finishes every 64 cycles (66 in row block
+0). The reorder buffer holds 4 features x 16 elements, collects four blocks and
+sends them as four beats, one per feature. The first beat of a sample is held
+back until its gradient's last beat has been taken with a correct ``_last``.
+
+Slot ring and job selection
+---------------------------
+
+The four slots form a ring. A slot is free, filling, ready, forward, held or
+backward (STATUS encodings 0 to 5).
+
+#. Ingest takes the lowest-numbered free slot when it accepts the first beat of
+   a sample, latches the sample's keep bit from CTRL.keep_features on that
+   edge, and writes one beat per cycle.
+#. A sample that completes with ``_last`` on beat 255 becomes ready and joins
+   the ready queue, oldest first.
+#. When the last step of a forward job has been issued, the slot becomes held
+   (keep bit 1, joining the held queue) or free (keep bit 0). This happens
+   before the last packed beat leaves the tile.
+#. When the last step of a backward job has been issued, the slot becomes free.
+
+The sequencer starts a job when the array is idle, the gap after the previous
+job has elapsed and CTRL.enable is 1. It takes, in this order of preference:
+
+#. the backward job of the oldest held sample whose gradient has begun to
+   arrive (a beat has been taken by the unpacker, or the first beat waits at
+   its input),
+#. the forward job of the oldest ready sample.
+
+Otherwise it checks again in the next cycle. Preferring a backward job whose
+gradient has only begun to arrive, rather than one whose band 0 is written,
+keeps a ready forward job from taking its turn during the band 0 writes. A
+backward job starts row block *R* only once band *R* of its own gradient is
+written, and otherwise waits at the block boundary. It never reads a word of
+the previous sample.
+
+A gradient is paired with the oldest held sample that has no gradient yet,
+when its first beat reaches the unpacker. The array never stalls inside a
+block. Before each block the sequencer checks that the output unit for its
+results has room, and waits at the block boundary otherwise.
+
+Schedule and cycle counts
+-------------------------
+
+A step is two cycles, one for each phase.
+
+**Forward.** Row blocks *R* = 0 to 7 each run the column blocks *C* = *R* to 7,
+which is 8 + 7 + ... + 1 = 36 blocks. Each block runs 128 steps (256 cycles),
+so a sample takes 36 x 256 = 9,216 cycles. Only entries with *a* < *b* are
+sent.
+
+**Backward.** Row blocks *R* = 0 to 7 each run element blocks *Q* = 0 to 31
+(elements 4\ *Q* to 4\ *Q*\ +3), 256 blocks of 32 steps (64 cycles), or 16,384
+cycles. The dense step adds one step to each of the 32 blocks of row block 0,
+so a sample takes 256 x 64 + 32 x 2 = 16,448 cycles.
+
+**Gaps.** The first step of a job enters the array exactly GAP_F = 16 cycles
+after the last step of a forward job, or GAP_B = 32 cycles after the last step
+of a backward job, if it is eligible then, and otherwise in the first cycle in
+which it becomes eligible. If phase B of the last step enters at cycle *t*,
+phase A of the next job's first step enters at *t* + 1 + gap. The gaps cover
+the pipeline between jobs, and after a backward job the writes of the next
+gradient's band 0 (15 words) behind the last read of the matrix. They are fixed
+so that every interval can be predicted exactly.
+
+Back to back and without stalls, a forward sample leaves every 9,216 + 16 =
+9,232 cycles and a backward sample every 16,448 + 32 = 16,480 cycles. The
+reference model computes each sample's interval, gaps included, and the
+testbench compares every measured interval with it exactly.
+
+.. list-table:: Throughput at 8 PEs
+   :header-rows: 1
+
+   * - pass
+     - array cycles
+     - interval with gap
+     - limit
+     - margin
+   * - forward
+     - 9,216
+     - 9,232
+     - 9,600
+     - 368 cycles (3.8%)
+   * - backward
+     - 16,448
+     - 16,480
+     - 18,000
+     - 1,520 cycles (8.4%)
+
+The throughput is measured by the testbench workload run in two phases. The
+forward phase offers six samples back to back with keep_features 0 and
+pack_out always ready. Once it is finished, the backward phase ingests four
+samples with keep_features 1, runs their forward jobs, and then offers their
+four gradients back to back with grad_out always ready and no embeddings. The
+figure of each phase is the largest interval between the last output beats of
+consecutive samples in that phase (5 forward and 3 backward intervals). When
+forward and backward jobs alternate, each interval holds both passes, so the
+figures are taken within a phase only.
+
+**PE count.** The limits scale as 8/P for P processing elements. The block
+schedule uses blocks of PE_ROWS rows and 4 columns. At 10 and 12 PEs the ragged
+last row block wastes array time, and at 10 PEs the backward count equals its
+limit and leaves no room for the gap.
+
+.. list-table:: Array cycles against the scaled limits
+   :header-rows: 1
+
+   * - PEs
+     - PE_ROWS
+     - forward
+     - forward limit
+     - backward
+     - backward limit
+     - result
+   * - 6
+     - 3
+     - 12,288
+     - 12,800
+     - 22,592
+     - 24,000
+     - meets
+   * - 8
+     - 4
+     - 9,216
+     - 9,600
+     - 16,448
+     - 18,000
+     - meets
+   * - 10
+     - 5
+     - 7,936
+     - 7,680
+     - 14,400
+     - 14,400
+     - misses
+   * - 12
+     - 6
+     - 6,912
+     - 6,400
+     - 12,352
+     - 12,000
+     - misses
+
+PE_ROWS is therefore 4, and 3 is the only other count that this mapping
+allows. A larger array needs a new mapping whose counts the model checks before
+it is chosen.
+
+**Rebanking.** The plan before the current memory release used one 256x256
+macro per slot. That shape is withdrawn, so each slot now uses two 256x128
+macros, eight in all, plus one 64x256 for the gradient matrix. The pair select
+sits in the same cycle as the sample select, so the operand latency stays at
+four cycles and every cycle count above is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - withdrawn plan
+     - this design
+   * - feature bank macros
+     - 4 x 256x256, one per slot
+     - 8 x 256x128, two per slot
+   * - operand latency
+     - 4 cycles
+     - 4 cycles
+   * - cycles per sample
+     - 9,216 forward, 16,448 backward
+     - 9,216 forward, 16,448 backward
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - mode
+     - drives
+   * - core_clk
+     - clk
+     - 1.111 ns
+     - func
+     - every datapath, bank and array register
+   * - axi_clk
+     - axi_clk
+     - 2.222 ns, waveform {0 1.111}
+     - func
+     - AXI4-Lite slave and CTRL
+   * - scan_clk
+     - clk
+     - 10 ns
+     - shift
+     - the whole tile
+
+The die's clock unit divides the core clock by two and delivers axi_clk with
+its rising edges aligned to every second rising edge of clk. The clocks are
+synchronous, so every transfer between them is a timed path with no
+synchronizer. Counters and status are read across this crossing. Uncertainty is
+33 ps for setup and 8 ps for hold on every clock.
+
+In shift mode the AXI domain takes clk through the test clock mux
+(``dit_clock_mux``, selected by test_mode), so the whole tile shifts on
+scan_clk. The modes are func (test_mode 0, scan_en 0) and shift (test_mode 1,
+scan_en 1).
+
+Each domain has its own active-low reset, asynchronous at the pin, and its own
+two-flop synchronizer (``dit_reset_sync``). The synchronizer is made of plain
+flops and synchronizes assertion as well as release, because rst_n has no
+timing budget and an asynchronous assertion could reach the port outputs inside
+a neighbour's setup window. Every other register resets synchronously from the
+synchronizer output, because ASAP7 scan flops have no asynchronous reset. Each
+ready and valid output is the AND of its boundary register and the
+synchronizer output, so it changes only just after a clock edge and is timed.
+test_mode bypasses both synchronizers. The minimum reset lengths and the
+effect of each reset are given in the Dhahran-DIT interface document, section
+Resets.
+
+Test
+----
+
+The tile has full scan in 16 balanced chains on scan_in[15:0] and
+scan_out[15:0]. The chains are stitched by location after global placement by
+the project's own script, and scan_out is tied low in the RTL until then. The
+reset synchronizers stay out of the chains.
+
+The clock gates are the kit's ICG cells in ``dit_clock_gate``, with scan_en as
+test enable. There is one gate per bank (its access enable) and one per enable
+of the array, the lane buffers and the large buffers (band buffers, dense
+buffer, reorder buffer). Each gate enable includes "domain in reset", so a
+synchronous reset reaches the gated registers.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - size
+     - wrapper and instance
+   * - feature banks
+     - fakeram_256x128
+     - 8
+     - 16.72 x 84 um
+     - ``dit_sram_256x128``, u_bank_0 to u_bank_7, macro ``u_macro``
+   * - gradient matrix
+     - fakeram7_64x256
+     - 1
+     - 33.25 x 46.8 um
+     - ``dit_sram_64x256``, u_gmat
+
+Each wrapper holds an integrated clock gate on the macro clock, enabled by the
+access enable, because the macro draws its internal power on every clock edge
+whatever its chip enable says. The macro clock pin is 25 fF and the tree
+builder skips a net with one sink, so the gate is an ICGx8DC-class cell (or a
+gate and a clock buffer) placed beside the clock pin. This keeps the pin's slew
+within 60 ps at the typical corner (estimate). Every macro input needs 50 ps of
+hold at every corner (estimate), so the channel mouths keep room for hold
+buffers, and the bank-side registers can be clocked from the macro's gated leaf
+to reduce that need.
+
+The withdrawn fakeram7_256x256 must not appear. The technology set-up leaves it
+out of the macro list, and synthesis fails if any instance of that shape
+remains. The fakeram7_64x256 has no simulation model in the kit, and the kit's
+model of fakeram_256x128 ORs each write into the old word. The project
+therefore models both macros itself (overwriting write, read data after the
+clock edge) and uses these models in every simulation.
+
+Floorplan
+---------
+
+The outline is a rectangle, 1.5:1 with the long side east-west, at 52%
+starting utilization (cells, taps and macros over the core). It is to be fixed
+at RTL freeze.
+
+.. list-table:: Planning sizes
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - feature banks
+     - 8 x 16.72 x 84 um
+     - 11,236 um2
+   * - gradient matrix
+     - 33.25 x 46.8 um
+     - 1,556 um2
+   * - macros
+     - sum
+     - about 12,800 um2
+   * - standard cells
+     - planning estimate
+     - about 8,300 um2
+   * - core
+     - (8,300 + 12,800) / 0.52
+     - about 40,600 um2
+   * - core sides
+     - 1.5:1
+     - about 247 x 165 um
+   * - bank row
+     - 4 x (16.72 + 12 + 16.72) um
+     - 181.8 x 84 um
+   * - space under the row
+     - 247 x (165 - 84) um, less the gradient matrix and keep-out, before
+       halos
+     - about 18,000 um2
+
+Macros are about 60% of the planned area, so the halos, channels and keep-out
+are computed in the floorplan script by query from the macro and die sizes,
+never from fixed coordinates. The bank row leaves about 65 um of the width for
+the middle gap and the ends.
+
+::
+
+               north: AXI4-Lite, clk, axi_clk, resets
+    +----------------------------------------------------------------+
+    | B0 >|<  B1  B2 >|<  B3 |  AXI  | B4 >|<  B5  B6 >|<  B7       |
+    |    bank-side registers at each channel mouth                   |
+  W |  ingest      read register, sample select, steering   packer   | E
+    |  unpacker            PE array (4 x 2)              grad out    |
+    | GMAT >            [keep-out]                                   |
+    +----------------------------------------------------------------+
+               south: scan ports
+
+The eight feature banks stand in one row along the north edge as four facing
+pairs, slot 0 to slot 3 from west to east. The west macro of each pair is
+mirrored (MY), so that the pin edges of both macros face one channel of about 12 um.
+The bank-side registers (address, write data, pair select) sit at the south
+mouth of each channel. The gap in the middle of the row holds the AXI4-Lite
+logic, its pins and the clock entry. Under the row, the read register and
+steering lie in the centre with the array below them, ingest and the unpacker
+to the west, and the packer and gradient output to the east, so data flows
+from west to east. The gradient matrix sits in the south-west corner, mirrored
+so that its pins face east.
+
+The keep-out for the die's thermal and process monitor is 20 x 20 um. Its
+lower-left corner is at 30% of the die width from the west edge and 10 um above
+the south edge. It is a hard placement blockage and carries no wires on M1 to
+M5, power included.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - edge
+     - interfaces
+     - pins
+   * - west
+     - embedding in, gradient in
+     - 518
+   * - east
+     - packed out, gradient out
+     - 518
+   * - north
+     - AXI4-Lite (106), clk, axi_clk, rst_n, axi_aresetn (centre)
+     - 110
+   * - south
+     - scan_en, test_mode, scan_in, scan_out
+     - 34
+
+518 pins on a 165 um edge is an average pitch of 0.32 um, several times the
+0.048 um pitch of M4. Signals route on M1 to M7, with pins on M4 to M7. M8 and
+M9 carry power only.
+
+**Power grid.** The grid has M1 and M2 rails, M5 and M6 straps over cells and
+macros (the macro supply pins are on M4), and an M8 and M9 mesh whose M9
+straps are the supply pins of the tile. The M5 straps stop at the keep-out.
+Static IR drop must stay within 3% per rail, with 6 mW per 256x128 macro and
+5 mW per 64x256 macro at full activity (53 mW of macro power in all). The design
+review estimated the macro drop at about 10 mV (estimate), well inside 3%.
+
+Timing of the read cycle
+------------------------
+
+The cycle into the read register (edge 1 to edge 2) is the bounded path of the
+design, because no stage may be added to the operand path. It holds the macro
+access, two mux levels and the wire from the farthest channel to the centre of
+the bank row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - clock period
+     - 1,111 ps
+   * - setup uncertainty
+     - 33 ps
+   * - available after uncertainty and read register setup
+     - about 1,030 ps
+   * - macro access, typical view
+     - 218 ps, 240 ps with the 10% derate (estimate)
+   * - pair select 2:1 and sample select 4:1
+     - two mux levels
+   * - wire
+     - about 130 um
+   * - path at the slow corner, recomputed in the design review
+     - about 490 ps (estimate)
+
+The path uses about half of the cycle. The figure rests on the single typical
+view of the macros, so it stays an estimate even after sign-off.
+
+Vt mix
+------
+
+LVT is the base threshold and is not restricted. SLVT cells are at most 28% of
+the instances.
+
+Open points
+-----------
+
+- The outline is to be fixed at RTL freeze, when it joins the sign-off limits.
+- The cell area (8,300 um2) and the instance count (50,000) are planning
+  estimates until trial synthesis. PE_ROWS stays at 4 unless trial synthesis
+  forces 3.
+- Every figure that rests on the single typical view of the SRAMs (macro
+  access, the read cycle, macro clock slew and hold, the macro IR drop) is an
+  estimate, and sign-off cannot make it more than that.
+- The slew and hold at the macro clock gates are confirmed only by the first
+  routed run, which has not been made yet.
+- The chain lengths are known only after stitching.
