@@ -26,24 +26,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "axi_clk", "period_ns": 2.222, "target_ns": 2.222}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_aresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dit_tile_tb",
-    "files": ["tb/dit_tile_tb.sv"],
+    "files": [
+      "tb/dit_tb_pkg.sv",
+      "tb/dit_tb_stream_source.sv",
+      "tb/dit_tb_stream_sink.sv",
+      "tb/dit_tb_axil_master.sv",
+      "tb/dit_tile_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=busy",
+      "+test=special",
+      "+test=keep",
+      "+test=gradstall",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=reset_length",
+      "+test=framing",
+      "+test=axi"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dit_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/dit_tile.func.sdc"]},
-  "goal": {"figure": "forward_cycles_at_8_pe", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/dit_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "forward_cycles_at_8_pe",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
