@@ -93,6 +93,7 @@ module dit_grad_out (
   logic [1:0]          emit_row;
   logic                emit_taken;
   logic [255:0]        emit_beat;
+  logic [3:0]          emit_select [2];
 
   // Queue descriptors
   assign result_last = drain_valid & (result_count == 4'd15);
@@ -221,9 +222,19 @@ module dit_grad_out (
   // Send beats
   // Row k of a group is feature 4R+k, elements 16q .. 16q+15. The first beat of a job waits
   // for gout_release.
+  // Select the emitted row
+  for (genvar b = 0; b < 2; b++) begin : g_emit_select
+    assign emit_select[b] = {4{emit_buffer == 1'(b)}} & (4'b0001 << emit_row);
+  end
+
   always_comb begin
-    for (int c = 0; c < 16; c++) begin
-      emit_beat[16*c +: 16] = group[emit_buffer][emit_row][c];
+    emit_beat = '0;
+    for (int b = 0; b < 2; b++) begin
+      for (int i = 0; i < 4; i++) begin
+        for (int c = 0; c < 16; c++) begin
+          emit_beat[16*c +: 16] = emit_beat[16*c +: 16] | (group[b][i][c] & {16{emit_select[b][i]}});
+        end
+      end
     end
   end
 

@@ -49,7 +49,6 @@ module dit_grad_unpack (
   logic                take;
   logic                take_pair;
   logic                take_orphan;
-  logic                take_dense;
   logic                take_band_beat;
   logic                fail_early;
   logic                fail_missing;
@@ -64,13 +63,15 @@ module dit_grad_unpack (
 
   // Dense gradient buffer
   logic [255:0]        dense [DENSE_BEATS];
-  logic                dense_clk;
+  logic [DENSE_BEATS-1:0] dense_write;
+  logic [31:0]         dense_select;
   logic                dense_free;
   logic                row0_armed;
 
   // Beat register and entry walk
   logic [15:0]         beat_entries [16];
   logic [4:0]          beat_count;
+  logic [3:0]          beat_lane;
   logic                beat_current;
   logic                beat_load_ok;
   logic                consume;
@@ -82,11 +83,11 @@ module dit_grad_unpack (
   logic                entry_valid;
   logic [15:0]         entry_value;
   logic [3:0]          entry_row_select;
-  logic [31:0]         entry_col_select;
+  logic [31:1]         entry_col_select;
   logic                entry_band_end;
   logic                entry_current;
   logic [15:0]         band [4][32];
-  logic                band_clk;
+  logic [3:0]          band_row_write;
   logic                band_hold;
   logic                band_full;
   logic [2:0]          band_index;
@@ -130,7 +131,6 @@ module dit_grad_unpack (
   assign take = in_valid & in_ready;
   assign take_pair = take & expect_first & ~orphan_now;
   assign take_orphan = take & expect_first & orphan_now;
-  assign take_dense = take_pair | (take & paired & (beat_index < 6'(DENSE_BEATS)));
   assign fail_early = (take_pair & in_last) | (take & paired & in_last & (beat_index != 6'(LAST_BEAT)));
   assign fail_missing = take & paired & ~in_last & (beat_index == 6'(LAST_BEAT));
   assign fail = fail_early | fail_missing;
@@ -216,30 +216,46 @@ module dit_grad_unpack (
     end
   end
 
-  // Shift dense beats in
-  // Beats 0 .. 7 arrive in order, so after the eighth shift beat k sits in dense[k] and
-  // the clock gate provides the hold.
-  dit_clock_gate u_dense_gate (
-    .clk         (clk),
-    .enable      (take_dense | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (dense_clk)
-  );
+  // Write dense beats
+  // Beat k goes straight to dense[k]. The buffer has no reset, because a backward job reads it
+  // only after band 0 of its gradient is written, which follows all eight dense beats.
+  assign dense_write[0] = take_pair;
 
-  always_ff @(posedge dense_clk) begin
-    if (!rst_n) begin
-      for (int k = 0; k < DENSE_BEATS; k++) begin
-        dense[k] <= '0;
+  for (genvar k = 1; k < DENSE_BEATS; k++) begin : g_dense_write
+    assign dense_write[k] = take & paired & (beat_index == 6'(k));
+  end
+
+  for (genvar k = 0; k < DENSE_BEATS; k++) begin : g_dense_beat
+    for (genvar q = 0; q < 8; q++) begin : g_slice
+      logic        slice_clk;
+      logic [31:0] slice;
+
+      dit_clock_gate #(
+        .DRIVE (2)
+      ) u_gate (
+        .clk         (clk),
+        .enable      (dense_write[k]),
+        .test_enable (scan_en),
+        .gated_clk   (slice_clk)
+      );
+
+      always_ff @(posedge slice_clk) begin
+        slice <= in_data[32*q +: 32];
       end
-    end else begin
-      for (int k = 0; k < DENSE_BEATS - 1; k++) begin
-        dense[k] <= dense[k + 1];
-      end
-      dense[DENSE_BEATS - 1] <= in_data;
+
+      assign dense[k][32*q +: 32] = slice;
     end
   end
 
-  assign dense_elems = dense[dense_index[4:2]][64*dense_index[1:0] +: 64];
+  // Select the dense elements
+  assign dense_select = 32'd1 << dense_index;
+
+  always_comb begin
+    dense_elems = '0;
+    for (int n = 0; n < 32; n++) begin
+      dense_elems = dense_elems | (dense[n / 4][64*(n % 4) +: 64] & {64{dense_select[n]}});
+    end
+  end
 
   // Hand the dense buffer over
   // bwd_row0_done frees the buffer only while band 0 of the owner is written, because an
@@ -269,17 +285,37 @@ module dit_grad_unpack (
   assign consume = (beat_count != 5'd0) & ~band_hold;
   assign walk_band_end = (walk_col == 5'd31) & ((walk_row[1:0] == 2'd3) | (walk_row == 5'd30));
 
+  // Load the beat register
+  // The register stays still while its entries are consumed, and beat_count selects the next
+  // one, so a loaded lane needs no shift multiplexer.
+  for (genvar p = 0; p < 8; p++) begin : g_beat
+    logic        pair_clk;
+    logic [31:0] pair;
+
+    dit_clock_gate #(
+      .DRIVE (2)
+    ) u_gate (
+      .clk         (clk),
+      .enable      (take_band_beat),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      pair <= in_data[32*p +: 32];
+    end
+
+    assign beat_entries[2*p] = pair[15:0];
+    assign beat_entries[2*p + 1] = pair[31:16];
+  end
+
+  assign beat_lane = 4'(5'd16 - beat_count);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int l = 0; l < 16; l++) begin
-        beat_entries[l] <= '0;
-      end
       beat_count <= '0;
       beat_current <= 1'b0;
     end else if (take_band_beat) begin
-      for (int l = 0; l < 16; l++) begin
-        beat_entries[l] <= in_data[16*l +: 16];
-      end
       beat_count <= 5'd16;
       beat_current <= 1'b1;
     end else if (fail_band_beats) begin
@@ -287,9 +323,6 @@ module dit_grad_unpack (
       beat_current <= 1'b0;
     end else begin
       if (consume) begin
-        for (int l = 0; l < 15; l++) begin
-          beat_entries[l] <= beat_entries[l + 1];
-        end
         beat_count <= beat_count - 5'd1;
       end
 
@@ -320,37 +353,48 @@ module dit_grad_unpack (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= 1'b0;
-      entry_value <= '0;
-      entry_row_select <= '0;
-      entry_col_select <= '0;
       entry_band_end <= 1'b0;
       entry_current <= 1'b0;
     end else begin
       entry_valid <= consume & ~(kill & beat_current);
-      entry_value <= beat_entries[0];
-      entry_row_select <= 4'b0001 << walk_row[1:0];
-      entry_col_select <= 32'd1 << walk_col;
       entry_band_end <= walk_band_end;
       entry_current <= beat_current & ~take_pair;
     end
   end
 
-  // Write the band buffer
-  dit_clock_gate u_band_gate (
-    .clk         (clk),
-    .enable      (entry_valid | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (band_clk)
-  );
+  always_ff @(posedge clk) begin
+    entry_value <= beat_entries[beat_lane];
+    entry_row_select <= 4'b0001 << walk_row[1:0];
+    for (int c = 1; c < 32; c++) begin
+      entry_col_select[c] <= walk_col == 5'(c);
+    end
+  end
 
-  always_ff @(posedge band_clk) begin
-    for (int i = 0; i < 4; i++) begin
-      for (int c = 0; c < 32; c++) begin
-        if (!rst_n) begin
-          band[i][c] <= '0;
-        end else if (entry_valid && entry_row_select[i] && entry_col_select[c]) begin
-          band[i][c] <= entry_value;
+  // Write the band buffer
+  // Every entry has its own clock gate and no reset. Row i of a band starts at column 4r+i+1,
+  // so entries with c <= i are never written or used and are left out.
+  for (genvar i = 0; i < 4; i++) begin : g_band_row
+    assign band_row_write[i] = entry_valid & entry_row_select[i];
+
+    for (genvar c = 0; c < 32; c++) begin : g_entry
+      if (c > i) begin : g_kept
+        logic        entry_clk;
+        logic [15:0] entry;
+
+        dit_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (band_row_write[i] & entry_col_select[c]),
+          .test_enable (scan_en),
+          .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          entry <= entry_value;
         end
+
+        assign band[i][c] = entry;
+      end else begin : g_unused
+        assign band[i][c] = '0;
       end
     end
   end
@@ -505,7 +549,6 @@ module dit_grad_unpack (
       gmat_ce <= 1'b0;
       gmat_we <= 1'b0;
       gmat_addr <= '0;
-      gmat_write_data <= '0;
     end else begin
       gmat_ce <= gmat_read | writer_active;
       gmat_we <= write_issue;
@@ -513,9 +556,29 @@ module dit_grad_unpack (
         gmat_addr <= gmat_read_addr;
       end else if (writer_active) begin
         gmat_addr <= writer_second ? {writer_col, writer_band} : {writer_band, writer_col};
-        gmat_write_data <= word_data;
       end
     end
+  end
+
+  // Hold the write data
+  for (genvar p = 0; p < 8; p++) begin : g_write_data
+    logic        slice_clk;
+    logic [31:0] slice;
+
+    dit_clock_gate #(
+      .DRIVE (2)
+    ) u_gate (
+      .clk         (clk),
+      .enable      (write_issue),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      slice <= word_data[32*p +: 32];
+    end
+
+    assign gmat_write_data[32*p +: 32] = slice;
   end
 
   dit_sram_64x256 u_gmat (

@@ -241,14 +241,18 @@ module dit_packer (
     assign drain_row_write[1][i] = drain2_write[1] & drain2_row_select[i];
 
     for (genvar c = 0; c < 32; c++) begin : g_entry
+      logic        entry0_write;
       logic        entry0_clk;
       logic        entry1_clk;
       logic [15:0] entry0;
       logic [15:0] entry1;
 
+      assign entry0_write = (feat0_row_write[i] & feat0_group_select[c / 8]) |
+                            (drain_row_write[0][i] & drain2_col_select[c]);
+
       dit_clock_gate u_gate0 (
         .clk         (clk),
-        .enable      ((feat0_row_write[i] & feat0_group_select[c / 8]) | (drain_row_write[0][i] & drain2_col_select[c])),
+        .enable      (entry0_write),
         .test_enable (scan_en),
         .gated_clk   (entry0_clk)
       );
@@ -273,6 +277,7 @@ module dit_packer (
     end
   end
 
+  // Write the band 7 corner
   for (genvar n = 0; n < 6; n++) begin : g_corner
     logic        corner_clk;
     logic [15:0] entry;
@@ -587,6 +592,7 @@ module dit_packer (
       assert (!(block_start && queue_count == 3'(DEPTH)));
       assert (!(drain_valid && queue_count == 3'd0));
       assert (!(feat0_valid && drain2_write[0]));
+      assert (!(read3_valid && staging_full));
     end
   end
 
