@@ -18,6 +18,20 @@ sdc = ["constraints/dit_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/dit_tile.shift.sdc"]
 
+# scan ports: a third of a cycle in func mode, where they only reach the scan muxes
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+
+# shift mode: 30% of the 10 ns scan period for every port, a tester's usual budget
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 # feature banks and gradient matrix: the kit's views, the project's own simulation models
 [[macro]]
 name = "fakeram_256x128"

@@ -1,0 +1,64 @@
+# Flow settings by stage
+
+# Design
+set design_name dit_tile
+set build_dir build/$design_name
+set thread_count 4
+
+# Synthesis
+set synth_vt_list {LVT}
+set synth_clock_period_ps 1111
+set synth_keep_modules {dit_clock_gate dit_clock_mux dit_reset_sync dit_sram_256x128 dit_sram_64x256}
+set synth_sync_module dit_reset_sync
+
+# Floorplan
+set floorplan_utilization 0.52
+set floorplan_utilization_tolerance 0.01
+set floorplan_aspect_ratio 1.5
+set floorplan_core_margin_rows 4
+set floorplan_edge_strip_um 18.0
+set floorplan_channel_um 12.0
+set floorplan_macro_halo_um 2.0
+set floorplan_min_middle_gap_um 20.0
+set floorplan_keepout_size_um 20.0
+set floorplan_keepout_x_fraction 0.30
+set floorplan_keepout_y_um 10.0
+set floorplan_keepout_layers {M1 M2 M3 M4 M5}
+set floorplan_tap_distance_um 25.0
+set floorplan_tap_rule_um 30.0
+set floorplan_pin_hor_layers {M4 M6}
+set floorplan_pin_ver_layers {M5 M7}
+
+# Routing layers
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_routing_layer M4
+set supply_layers {M8 M9}
+
+# Scan
+set scan_chain_count 16
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_swap_masters {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_band_um 5.4
+
+# Power grid
+set pdn_rail_width_um 0.018
+set pdn_m5_width_um 0.12
+set pdn_m5_spacing_um 0.072
+set pdn_m5_pitch_um 5.4
+set pdn_m6_width_um 0.288
+set pdn_m6_spacing_um 0.096
+set pdn_m6_pitch_um 5.4
+set pdn_m7_width_um 0.544
+set pdn_m7_pitch_um 21.6
+set pdn_mesh_width_um 1.6
+set pdn_mesh_spacing_um 0.8
+set pdn_mesh_pitch_um 21.6
+set pdn_m6_m7_cut_pitch {0.34 0.08}
+set pdn_m8_m9_cut_pitch 0.114
+
+# Placement
+set place_density 0.60
+set place_repair_design 1

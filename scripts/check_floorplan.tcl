@@ -1,0 +1,333 @@
+# Floorplan and scan target check
+source flow/settings.tcl
+source flow/tech.tcl
+
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+set database $::env(CHECK_DB)
+if {![file exists $database]} {
+  puts "check_floorplan: FAIL missing database $database"
+  exit 1
+}
+read_db $database
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+
+# Record each named check once, with its first few faults
+set checks [dict create]
+proc expect {name condition message} {
+  if {![dict exists $::checks $name]} {
+    dict set ::checks $name 0
+  }
+  if {![uplevel 1 [list expr $condition]]} {
+    set faults [dict get $::checks $name]
+    if {$faults < 5} {
+      puts "check_floorplan: FAIL $name: $message"
+    }
+    dict set ::checks $name [incr faults]
+  }
+}
+
+# Test two boxes for overlap
+proc overlaps {a b} {
+  expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+}
+puts "check_floorplan: $stage checks on $database"
+
+# Die shape
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+expect die_aspect {abs($die_width / $die_height - $floorplan_aspect_ratio) < 0.02} "die aspect [format %.3f [expr {$die_width / $die_height}]], long side east-west"
+
+# Utilization at the floorplan
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
+puts "check_floorplan: utilization [format %.2f [expr {100 * $utilization}]]%, die [format %.3f $die_width] x [format %.3f $die_height] um"
+if {$stage eq "floorplan"} {
+  expect utilization {abs($utilization - $floorplan_utilization) <= $floorplan_utilization_tolerance} "utilization [format %.2f [expr {100 * $utilization}]]% is not within [expr {100 * $floorplan_utilization_tolerance}] points of [expr {100 * $floorplan_utilization}]%"
+}
+
+# Macros: banks in facing pairs along the north edge, gradient matrix in the south-west corner
+set banks {}
+set gradient_matrix ""
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  expect withdrawn_macro {[lsearch -exact $withdrawn_macros $master_name] < 0} "withdrawn macro [$inst getName]"
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  expect macro_in_core {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]} "macro [$inst getName] leaves the core"
+  expect macro_placed {[$inst isPlaced]} "macro [$inst getName] is not placed"
+  if {$master_name eq "fakeram_256x128" && [regexp {u_bank_(\d+)} [$inst getName] -> index]} {
+    dict set banks $index $inst
+  } elseif {$master_name eq "fakeram7_64x256"} {
+    set gradient_matrix $inst
+  }
+}
+set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : ""}}] {}]
+foreach first $macros {
+  foreach second $macros {
+    if {$first ne $second && [string compare [$first getName] [$second getName]] < 0} {
+      expect macro_overlap {![overlaps [$first getBBox] [$second getBBox]]} "macros [$first getName] and [$second getName] overlap"
+    }
+  }
+}
+expect bank_count {[dict size $banks] == 8} "found [dict size $banks] banks, not 8"
+expect gradient_matrix_found {$gradient_matrix ne ""} "no gradient matrix"
+set previous_x -1
+for {set index 0} {$index < [dict size $banks]} {incr index} {
+  set bank [dict get $banks $index]
+  set box [$bank getBBox]
+  set orient [expr {$index % 2 ? "R0" : "MY"}]
+  expect bank_orientation {[$bank getOrient] eq $orient} "bank $index is [$bank getOrient], not $orient"
+  expect bank_north_edge {[$core yMax] - [$box yMax] < $dbu} "bank $index is not on the north edge"
+  expect bank_slot_order {[$box xMin] > $previous_x} "bank $index is out of slot order"
+  set previous_x [$box xMin]
+  if {$index % 2} {
+    set channel [um [expr {[$box xMin] - [[[dict get $banks [expr {$index - 1}]] getBBox] xMax]}]]
+    expect bank_channel {abs($channel - $floorplan_channel_um) < 1.0} "channel of slot [expr {$index / 2}] is [format %.2f $channel] um"
+  }
+}
+if {$gradient_matrix ne ""} {
+  set box [$gradient_matrix getBBox]
+  expect gradient_matrix_orientation {[$gradient_matrix getOrient] eq "MY"} "gradient matrix is [$gradient_matrix getOrient], not MY"
+  expect gradient_matrix_corner {[um [expr {[$box yMin] - [$core yMin]}]] < 1.0 && [um [expr {[$box xMin] - [$core xMin]}]] <= $floorplan_edge_strip_um + 1.0} "gradient matrix is not in the south-west corner"
+}
+
+# Keep-out: a hard blockage, obstructions on M1 to M5, and nothing inside
+set keepout [odb::Rect]
+set keepout_x0 [expr {int(round($floorplan_keepout_x_fraction * $die_width * $dbu))}]
+set keepout_y0 [expr {int(round($floorplan_keepout_y_um * $dbu))}]
+set keepout_size [expr {int(round($floorplan_keepout_size_um * $dbu))}]
+$keepout init $keepout_x0 $keepout_y0 [expr {$keepout_x0 + $keepout_size}] [expr {$keepout_y0 + $keepout_size}]
+set blocked 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMin] <= [$keepout xMin] && [$box yMin] <= [$keepout yMin] && [$box xMax] >= [$keepout xMax] && [$box yMax] >= [$keepout yMax]} {
+    set blocked 1
+  }
+}
+expect keepout_placement_blockage {$blocked} "no hard placement blockage over the keep-out"
+foreach layer_name $floorplan_keepout_layers {
+  set covered 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $layer_name && [$box xMin] <= [$keepout xMin] && [$box yMin] <= [$keepout yMin] && [$box xMax] >= [$keepout xMax] && [$box yMax] >= [$keepout yMax]} {
+      set covered 1
+    }
+  }
+  expect keepout_routing_blockage {$covered} "no $layer_name routing blockage over the keep-out"
+}
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[overlaps [$inst getBBox] $keepout]} {
+    lappend intruders [$inst getName]
+  }
+}
+expect keepout_cells {[llength $intruders] == 0} "[llength $intruders] cells in the keep-out: [lrange $intruders 0 4]"
+set shapes 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$box getTechLayer] getName]]
+      }
+      foreach layer $layers {
+        if {[lsearch -exact $floorplan_keepout_layers $layer] >= 0 && [overlaps $box $keepout]} {
+          incr shapes
+        }
+      }
+    }
+  }
+}
+expect keepout_supply_shapes {$shapes == 0} "$shapes supply shapes on M1 to M5 in the keep-out"
+
+# Pins by interface, edge and layer
+set sides {
+  emb_in_* west grad_in_* west pack_out_* east grad_out_* east
+  s_axi_* north clk north rst_n north axi_clk north axi_aresetn north
+  scan_* south test_mode south
+}
+set signal_layers {M4 M5 M6 M7}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set boxes {}
+  foreach pin [$bterm getBPins] {
+    lappend boxes {*}[$pin getBoxes]
+  }
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    foreach box $boxes {
+      expect supply_pin_layer {[lsearch -exact $supply_layers [[$box getTechLayer] getName]] >= 0} "supply pin $name on [[$box getTechLayer] getName]"
+    }
+    expect supply_pin_shape {[llength $boxes] > 0} "supply pin $name has no shape"
+    continue
+  }
+  expect pin_shape {[llength $boxes] == 1} "pin $name has [llength $boxes] shapes"
+  if {[llength $boxes] == 0} continue
+  set box [lindex $boxes 0]
+  set layer [[$box getTechLayer] getName]
+  expect pin_layer {[lsearch -exact $signal_layers $layer] >= 0} "pin $name on $layer"
+  if {[$box xMin] <= [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set side east
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set side south
+  } elseif {[$box yMax] >= [$die yMax]} {
+    set side north
+  } else {
+    set side inside
+  }
+  set wanted ""
+  foreach {pattern edge} $sides {
+    if {$wanted eq "" && [string match $pattern $name]} {
+      set wanted $edge
+    }
+  }
+  expect pin_side {$wanted ne "" && $side eq $wanted} "pin $name on the $side edge, not $wanted"
+  expect pin_keepout {![overlaps $box $keepout]} "pin $name in the keep-out"
+}
+
+# Routing layers: signals on M1 to M7, M8 and M9 for supply only
+expect routing_layer_settings {$max_routing_layer eq "M7" && $supply_layers eq {M8 M9}} "routing layers set to $max_routing_layer with supply $supply_layers"
+set top_signal_level [[$tech findLayer $max_routing_layer] getRoutingLevel]
+foreach net [$block getNets] {
+  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+  if {!$supply} {
+    expect signal_special_wires {[llength [$net getSWires]] == 0} "signal net [$net getName] has special wires"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      foreach shape [$wire getShapes] {
+        if {![$shape isVia]} {
+          expect signal_wire_layer {[[$shape getTechLayer] getRoutingLevel] <= $top_signal_level} "signal net [$net getName] on [[$shape getTechLayer] getName]"
+        }
+      }
+    }
+  }
+}
+
+# Taps: every cell within reach of a tap in its own row
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    set box [$inst getBBox]
+    dict lappend taps [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set reach [expr {$floorplan_tap_rule_um * $dbu}]
+set untapped {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  set center [expr {([$box xMin] + [$box xMax]) / 2}]
+  set near 0
+  if {[dict exists $taps [$box yMin]]} {
+    foreach x [dict get $taps [$box yMin]] {
+      if {abs($x - $center) <= $reach} {
+        set near 1
+        break
+      }
+    }
+  }
+  if {!$near} {
+    lappend untapped [$inst getName]
+  }
+}
+expect taps {[llength $untapped] == 0} "[llength $untapped] cells beyond $floorplan_tap_rule_um um of a tap: [lrange $untapped 0 4]"
+
+# Scan chains, traced through buffers from scan_in to scan_out
+proc sink_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pins {*}[sink_pins [$output getNet]]
+          }
+        }
+      } else {
+        lappend pins [list pin $iterm]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list port $bterm]
+  }
+  return $pins
+}
+if {$stage eq "placed"} {
+  set channel [open $build_dir/1_synth.syncs]
+  set sync_prefixes [split [string trim [read $channel]] "\n"]
+  close $channel
+  set scan_flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict set scan_flops [$inst getName] 0
+    }
+  }
+  set lengths {}
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set port [$block findBTerm "$scan_in_port\[$chain\]"]
+    set net [$port getNet]
+    set length 0
+    set tail ""
+    while {$net ne "NULL"} {
+      set next "NULL"
+      foreach sink [sink_pins $net] {
+        lassign $sink kind pin
+        if {$kind eq "port"} {
+          set tail [$pin getName]
+        } elseif {[[$pin getMTerm] getName] eq "SI"} {
+          set flop [$pin getInst]
+          dict incr scan_flops [$flop getName]
+          foreach prefix $sync_prefixes {
+            expect chain_synchronizer {$prefix eq "" || [string first "$prefix." [$flop getName]] != 0} "chain $chain passes the synchronizer stage [$flop getName]"
+          }
+          incr length
+          set next [[$flop findITerm QN] getNet]
+        }
+      }
+      if {$next ne "NULL" && $length > [dict size $scan_flops]} {
+        set next "NULL"
+      }
+      set net $next
+    }
+    lappend lengths $length
+    expect chain_tail {$tail eq "$scan_out_port\[$chain\]"} "chain $chain ends at '$tail', not $scan_out_port\[$chain\]"
+  }
+  set unchained [dict size [dict filter $scan_flops value 0]]
+  set doubled [dict size [dict filter $scan_flops script {name count} {expr {$count > 1}}]]
+  puts "check_floorplan: chain lengths $lengths"
+  expect chain_balance {[llength $lengths] == $scan_chain_count && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1} "chains are not $scan_chain_count balanced ones: $lengths"
+  expect chain_coverage {$unchained == 0 && $doubled == 0} "$unchained scan flops outside every chain, $doubled in more than one"
+}
+
+# Summarize
+set failed [dict size [dict filter $checks value {[1-9]*}]]
+set passed [expr {[dict size $checks] - $failed}]
+dict for {name faults} $checks {
+  puts [format "check_floorplan: %-28s %s" $name [expr {$faults ? "FAIL ($faults)" : "pass"}]]
+}
+puts "check_floorplan: $passed passed, $failed failed"
+exit [expr {$failed ? 1 : 0}]
