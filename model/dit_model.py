@@ -18,7 +18,8 @@ GRADIENT_BEATS = PACKED_BEATS
 GRADIENT_OUT_BEATS = FEATURES * ELEMENTS // LANES
 
 # array and schedule
-PE_ROWS = 4
+PE_ROWS = 3
+PE_ROWS_SUPPORTED = (3, 4)
 PE_COLUMNS = 2
 STEP_CYCLES = 2
 BLOCK_COLUMNS = PE_COLUMNS * STEP_CYCLES
@@ -28,6 +29,8 @@ FORWARD_LIMIT = 9600
 BACKWARD_LIMIT = 18000
 LIMIT_PES = 8
 SLOTS = 4
+BAND_ROWS = 4
+BANDS = FEATURES // BAND_ROWS
 
 # encodings
 FP32_QNAN = 0x7FC00000
@@ -242,19 +245,19 @@ def backward(features, gradient_beats):
     return result
 
 
-def gradient_out_order():
+def gradient_out_order(pe_rows=PE_ROWS):
     order = []
-    for row_block in range(FEATURES // PE_ROWS):
+    for rows in row_blocks(pe_rows):
         for chunk in range(ELEMENTS // LANES):
-            for k in range(PE_ROWS):
-                order.append((PE_ROWS * row_block + k, chunk))
+            for f in rows:
+                order.append((f, chunk))
     return order
 
 
-def gradient_out(features, gradient_beats):
+def gradient_out(features, gradient_beats, pe_rows=PE_ROWS):
     embedding_gradient = backward(features, gradient_beats)
     beats = []
-    for f, chunk in gradient_out_order():
+    for f, chunk in gradient_out_order(pe_rows):
         beats.append([round_bf16(x) for x in embedding_gradient[f][LANES * chunk:LANES * (chunk + 1)]])
     return beats
 
@@ -287,7 +290,7 @@ def read_beats(path):
 
 # Block schedule
 
-def row_blocks(pe_rows):
+def row_blocks(pe_rows=PE_ROWS):
     return [list(range(first, min(first + pe_rows, FEATURES))) for first in range(0, FEATURES, pe_rows)]
 
 
@@ -354,15 +357,20 @@ MATRIX_READ_LEAD = 4
 GRADIENT_OUT_LATENCY = 24
 
 
-def band_entries(pe_rows):
+def band_entries():
     bands = []
-    for rows in row_blocks(pe_rows):
+    for band in range(BANDS):
+        rows = range(BAND_ROWS * band, BAND_ROWS * (band + 1))
         bands.append([PAIR_INDEX[a, b] for a in rows for b in range(a + 1, FEATURES)])
     return bands
 
 
-def band_words(pe_rows, band):
-    return 2 * (len(row_blocks(pe_rows)) - band) - 1
+def band_words(band):
+    return 2 * (BANDS - band) - 1
+
+
+def row_block_bands(pe_rows):
+    return [rows[-1] // BAND_ROWS for rows in row_blocks(pe_rows)]
 
 
 class Job:
@@ -395,7 +403,8 @@ class Gradient:
 def simulate_workload(pe_rows=PE_ROWS, forward_samples=range(0, 6), backward_samples=range(4, 8), limit=2_000_000):
     forward_length = forward_job_cycles(pe_rows)
     row_lengths = [backward_row_block_cycles(index) for index in range(len(row_blocks(pe_rows)))]
-    bands = band_entries(pe_rows)
+    bands = band_entries()
+    needed_band = row_block_bands(pe_rows)
     band_last_beat = [DENSE_BEATS + max(entries) // LANES for entries in bands]
     beat_band = {}
     for band, entries in enumerate(bands):
@@ -513,7 +522,7 @@ def simulate_workload(pe_rows=PE_ROWS, forward_samples=range(0, 6), backward_sam
             if gradient.previous is not None and (previous_job is None or previous_job.last is None
                                                   or t <= previous_job.last - MATRIX_READ_LEAD):
                 continue
-            gradient.band_ready[band] = t + band_words(pe_rows, band)
+            gradient.band_ready[band] = t + band_words(band)
 
         # finish the running job on its last step
         if job is not None and job.last is not None and t == job.last:
@@ -555,10 +564,10 @@ def simulate_workload(pe_rows=PE_ROWS, forward_samples=range(0, 6), backward_sam
                 jobs.append(job)
                 slot_state[job.slot] = job.kind
 
-        # start backward row blocks once their band is written
+        # start backward row blocks once their last band is written
         if job is not None and job.kind == "backward" and job.last is None and t == job.boundary:
             gradient = job.gradient
-            ready = gradient.band_ready[job.row_block]
+            ready = gradient.band_ready[needed_band[job.row_block]]
             if job.row_block == 0 and (gradient.dense_ready is None or t < gradient.dense_ready):
                 ready = None
             if ready is None or t < ready:
@@ -592,7 +601,7 @@ def simulate_workload(pe_rows=PE_ROWS, forward_samples=range(0, 6), backward_sam
 
 # Case check
 
-def check_case(folder, packed_path=None, gradient_out_path=None):
+def check_case(folder, packed_path=None, gradient_out_path=None, pe_rows=PE_ROWS):
     folder = Path(folder)
     embeddings = read_beats(folder / "embeddings.hex")
     gradients = read_beats(folder / "gradients.hex")
@@ -604,7 +613,7 @@ def check_case(folder, packed_path=None, gradient_out_path=None):
         features = features_from_beats(embeddings[EMBEDDING_BEATS * sample:EMBEDDING_BEATS * (sample + 1)])
         gradient = gradients[GRADIENT_BEATS * sample:GRADIENT_BEATS * (sample + 1)]
         expected = [("packed", forward(features), packed[PACKED_BEATS * sample:PACKED_BEATS * (sample + 1)]),
-                    ("gradient_out", gradient_out(features, gradient),
+                    ("gradient_out", gradient_out(features, gradient, pe_rows),
                      produced[GRADIENT_OUT_BEATS * sample:GRADIENT_OUT_BEATS * (sample + 1)])]
         for name, want, got in expected:
             if len(got) != len(want):
@@ -652,15 +661,17 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Dhahran-DIT reference model")
     commands = parser.add_subparsers(dest="command")
     counts_command = commands.add_parser("counts", help="cycle counts and the workload intervals")
-    counts_command.add_argument("--pe-rows", type=int, default=PE_ROWS)
     check_command = commands.add_parser("check", help="compare output beats with the model")
     check_command.add_argument("case", help="case folder with embeddings.hex and gradients.hex")
     check_command.add_argument("--packed", help="packed beats to check (default: the case's packed.hex)")
     check_command.add_argument("--gradient-out", help="gradient-out beats to check (default: the case's gradient_out.hex)")
+    for command in (counts_command, check_command):
+        command.add_argument("--pe-rows", type=int, choices=PE_ROWS_SUPPORTED, default=PE_ROWS,
+                             help=f"PE rows of the build (default {PE_ROWS})")
     arguments = parser.parse_args(argv)
 
     if arguments.command == "check":
-        mismatches = check_case(arguments.case, arguments.packed, arguments.gradient_out)
+        mismatches = check_case(arguments.case, arguments.packed, arguments.gradient_out, arguments.pe_rows)
         print(f"{mismatches} mismatching beats")
         return 1 if mismatches else 0
     return report_counts(getattr(arguments, "pe_rows", PE_ROWS))

@@ -252,9 +252,8 @@ def packed_entry(packed, a, b):
     return packed[model.DENSE_BEATS + index // model.LANES][index % model.LANES]
 
 
-def gradient_entry(beats, f, e):
-    chunk = e // model.LANES
-    beat = 32 * (f // 4) + 4 * chunk + f % 4
+def gradient_entry(beats, f, e, pe_rows):
+    beat = model.gradient_out_order(pe_rows).index((f, e // model.LANES))
     return beats[beat][e % model.LANES]
 
 
@@ -262,7 +261,7 @@ def is_nan(value):
     return (value & 0x7F80) == 0x7F80 and value & 0x7F
 
 
-def check_special(results):
+def check_special(results, pe_rows):
     expectations = [
         (0, "packed", (4, 5), 0x8000), (0, "packed", (6, 7), 0x0000), (0, "packed", (8, 9), 0x0000),
         (0, "packed", (10, 11), bf16(2.0 ** -120)), (0, "gradient", (1, 0), 0x8000),
@@ -279,7 +278,7 @@ def check_special(results):
     failures = []
     for sample, kind, (a, b), want in expectations:
         packed, gradient = results[sample]
-        got = packed_entry(packed, a, b) if kind == "packed" else gradient_entry(gradient, a, b)
+        got = packed_entry(packed, a, b) if kind == "packed" else gradient_entry(gradient, a, b, pe_rows)
         if got != want:
             failures.append(f"special sample {sample} {kind} {a},{b}: {got:04x}, designed for {want:04x}")
 
@@ -287,9 +286,9 @@ def check_special(results):
     packed, gradient = results[2]
     for f in range(1, 4):
         for e in range(ELEMENTS):
-            if (gradient_entry(gradient, f, e) & 0x7F80) == 0x7F80:
+            if (gradient_entry(gradient, f, e, pe_rows) & 0x7F80) == 0x7F80:
                 failures.append(f"special sample 2 gradient row {f} element {e} is not finite")
-    row_30 = [gradient_entry(results[3][1], 30, e) for e in range(ELEMENTS)]
+    row_30 = [gradient_entry(results[3][1], 30, e, pe_rows) for e in range(ELEMENTS)]
     if any(value != 0 for value in row_30):
         failures.append("special sample 3 gradient row 30 does not cancel to +0")
     return failures
@@ -311,14 +310,17 @@ def write_lines(path, lines):
     path.write_text("\n".join([HEADER] + lines) + "\n")
 
 
-def write_case(folder, name, samples, workload):
+def write_case(folder, name, samples, workload, pe_rows):
     folder.mkdir(parents=True, exist_ok=True)
-    embeddings, packed, gradients, gradient_out, readme = [], [], [], [], []
+    embeddings, packed, gradients, gradient_out = [], [], [], []
+    readme = [f"gradient_out.hex follows the beat order of PE_ROWS = {pe_rows}."]
+    if workload:
+        readme.append(f"cycles.hex holds the workload intervals at PE_ROWS = {pe_rows}.")
     results = []
     for index, (features, gradient, text) in enumerate(samples):
         started = time.time()
         expected_packed = model.forward(features)
-        expected_gradient = model.gradient_out(features, gradient)
+        expected_gradient = model.gradient_out(features, gradient, pe_rows)
         results.append((expected_packed, expected_gradient))
         embeddings += [model.beat_hex(beat) for beat in model.embedding_beats(features)]
         packed += [model.beat_hex(beat) for beat in expected_packed]
@@ -332,7 +334,7 @@ def write_case(folder, name, samples, workload):
     write_lines(folder / "gradients.hex", gradients)
     write_lines(folder / "gradient_out.hex", gradient_out)
     if workload:
-        run = model.simulate_workload()
+        run = model.simulate_workload(pe_rows)
         values = [len(run["forward_intervals"])] + run["forward_intervals"]
         values += [len(run["backward_intervals"])] + run["backward_intervals"]
         write_lines(folder / "cycles.hex", [f"{value:08x}" for value in values])
@@ -342,12 +344,14 @@ def write_case(folder, name, samples, workload):
     return results
 
 
-def generate(target):
+def generate(target, pe_rows):
     failures = []
-    print(f"writing case random into {target / 'random'}")
-    failures += check_random(write_case(target / "random", "random", case_random(), workload=True))
-    print(f"writing case special into {target / 'special'}")
-    failures += check_special(write_case(target / "special", "special", case_special(), workload=False))
+    print(f"writing case random into {target / 'random'} for PE_ROWS = {pe_rows}")
+    results = write_case(target / "random", "random", case_random(), workload=True, pe_rows=pe_rows)
+    failures += check_random(results)
+    print(f"writing case special into {target / 'special'} for PE_ROWS = {pe_rows}")
+    results = write_case(target / "special", "special", case_special(), workload=False, pe_rows=pe_rows)
+    failures += check_special(results, pe_rows)
     for path in sorted(target.rglob("*")):
         if path.is_file():
             print(f"  wrote {path.relative_to(target)} ({path.stat().st_size:,} bytes)")
@@ -374,17 +378,19 @@ def main():
     parser = argparse.ArgumentParser(description="write the Dhahran-DIT test cases")
     parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
     parser.add_argument("--output", type=Path, default=CASES)
+    parser.add_argument("--pe-rows", type=int, choices=model.PE_ROWS_SUPPORTED, default=model.PE_ROWS,
+                        help=f"PE rows of the build (default {model.PE_ROWS})")
     arguments = parser.parse_args()
     started = time.time()
 
     if not arguments.check:
-        failures = generate(arguments.output)
+        failures = generate(arguments.output, arguments.pe_rows)
     else:
         scratch = REPOSITORY / "build" / "model"
         scratch = scratch if scratch.is_dir() else None
         fresh = Path(tempfile.mkdtemp(prefix="cases.", dir=scratch))
         try:
-            failures = generate(fresh)
+            failures = generate(fresh, arguments.pe_rows)
             if not arguments.output.is_dir():
                 failures.append(f"{arguments.output} does not exist")
             else:

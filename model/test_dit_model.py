@@ -1,5 +1,7 @@
 # Dhahran-DIT reference model tests
 
+import contextlib
+import io
 import random
 import sys
 import time
@@ -236,10 +238,28 @@ def test_beat_hex():
 
 
 def test_gradient_out_order():
-    order = model.gradient_out_order()
+    assert model.PE_ROWS == 3
+    assert model.gradient_out_order() == model.gradient_out_order(3)
+
+    # order at PE_ROWS 3
+    order = model.gradient_out_order(3)
     assert len(order) == model.GRADIENT_OUT_BEATS == 256
+    assert order[0] == (0, 0) and order[1] == (1, 0) and order[2] == (2, 0) and order[3] == (0, 1)
+    assert order[23] == (2, 7) and order[24] == (3, 0) and order[239] == (29, 7)
+    assert order[240] == (30, 0) and order[241] == (31, 0) and order[242] == (30, 1) and order[255] == (31, 7)
+    for R, rows in enumerate(model.row_blocks(3)):
+        for q in range(8):
+            for k in range(len(rows)):
+                assert order[24 * R + len(rows) * q + k] == (3 * R + k, q)
+    assert len(set(order)) == 256
+
+    # order at PE_ROWS 4
+    order = model.gradient_out_order(4)
+    assert len(order) == 256
     assert order[0] == (0, 0) and order[1] == (1, 0) and order[3] == (3, 0) and order[4] == (0, 1)
     assert order[31] == (3, 7) and order[32] == (4, 0) and order[255] == (31, 7)
+    for index, (f, chunk) in enumerate(order):
+        assert index == 32 * (f // 4) + 4 * chunk + f % 4
     assert len(set(order)) == 256
 
 
@@ -289,9 +309,11 @@ def test_backward_against_float64():
     features, gradient = random_sample(2)
     dense, symmetric = model.unpack_gradient(gradient)
     want = numpy_backward(features, dense, symmetric)
-    beats = model.gradient_out(features, gradient)
-    for beat, (f, chunk) in zip(beats, model.gradient_out_order()):
-        assert beat == [int(value) for value in want[f][16 * chunk:16 * (chunk + 1)]], f"row {f} chunk {chunk}"
+    for pe_rows in model.PE_ROWS_SUPPORTED:
+        beats = model.gradient_out(features, gradient, pe_rows)
+        for beat, (f, chunk) in zip(beats, model.gradient_out_order(pe_rows)):
+            want_beat = [int(value) for value in want[f][16 * chunk:16 * (chunk + 1)]]
+            assert beat == want_beat, f"PE_ROWS {pe_rows} row {f} chunk {chunk}"
 
 
 def test_special_case_against_float64():
@@ -315,22 +337,65 @@ def test_special_case_against_float64():
 
 # Cycle counts
 
+def test_row_blocks():
+    blocks = model.row_blocks(3)
+    assert len(blocks) == 11 and blocks[0] == [0, 1, 2] and blocks[9] == [27, 28, 29] and blocks[10] == [30, 31]
+    assert len(model.row_blocks(4)) == 8 and all(len(rows) == 4 for rows in model.row_blocks(4))
+    assert model.row_block_bands(3) == [0, 1, 2, 2, 3, 4, 5, 5, 6, 7, 7]
+    assert model.row_block_bands(4) == list(range(8))
+
+
+def test_forward_blocks():
+    for pe_rows in model.PE_ROWS_SUPPORTED:
+        blocks = model.forward_blocks(pe_rows)
+        want = [(R, C) for R in range(len(model.row_blocks(pe_rows))) for C in range((pe_rows * R + 1) // 4, 8)]
+        assert blocks == want, f"PE_ROWS {pe_rows}"
+
+        # each pair a < b covered once
+        covered = [(a, b) for R, C in blocks for a in model.row_blocks(pe_rows)[R]
+                   for b in range(4 * C, 4 * C + 4) if a < b]
+        assert sorted(covered) == model.pair_order(), f"PE_ROWS {pe_rows}"
+    per_row_block = [sum(1 for R, _ in model.forward_blocks(3) if R == row) for row in range(11)]
+    assert per_row_block == [8, 7, 7, 6, 5, 4, 4, 3, 2, 1, 1]
+
+
 def test_counts():
+    assert len(model.forward_blocks(3)) == 48
+    assert model.forward_job_cycles(3) == 12288
+    assert model.backward_job_cycles(3) == 22592
+    assert model.forward_job_cycles(3) + model.GAP_F == 12304
+    assert model.backward_job_cycles(3) + model.GAP_B == 22624
+    assert model.forward_job_cycles() == 12288 and model.backward_job_cycles() == 22592
+    row = model.counts(3)
+    assert row["forward_limit"] == 12800 and row["backward_limit"] == 24000
+    assert row["forward_ok"] and row["backward_ok"]
+
+    assert len(model.forward_blocks(4)) == 36
     assert model.forward_job_cycles(4) == 9216
     assert model.backward_job_cycles(4) == 16448
     assert model.forward_job_cycles(4) + model.GAP_F == 9232
     assert model.backward_job_cycles(4) + model.GAP_B == 16480
-    assert len(model.forward_blocks(4)) == 36
     row = model.counts(4)
     assert row["forward_ok"] and row["backward_ok"]
+
     assert not (model.counts(5)["forward_ok"] and model.counts(5)["backward_ok"])
     assert not (model.counts(6)["forward_ok"] and model.counts(6)["backward_ok"])
 
 
 def test_workload():
-    run = model.simulate_workload()
+    run = model.simulate_workload(3)
+    assert run["forward_intervals"] == [12304] * 5
+    assert run["backward_intervals"] == [22624] * 3
+
+    run = model.simulate_workload(4)
     assert run["forward_intervals"] == [9232] * 5
     assert run["backward_intervals"] == [16480] * 3
+
+
+def test_cycles_file():
+    folder = Path(__file__).resolve().parent.parent / "tests" / "cases" / "random"
+    values = [int(line, 16) for line in model.read_hex_lines(folder / "cycles.hex")]
+    assert values == [5] + [12304] * 5 + [3] + [22624] * 3, f"cycles.hex holds {values}"
 
 
 # Failure detection
@@ -338,6 +403,17 @@ def test_workload():
 def test_detects_a_wrong_value():
     expect_failure(expect_bits, fp32_add(fp32(1.0), fp32(2.0 ** -24)), 0x3F800001, "wrong tie")
     expect_failure(expect_bits, round_bf16(0x3F818000), 0x3F81, "wrong BF16 tie")
+
+
+def test_detects_a_wrong_beat_order():
+    folder = Path(__file__).resolve().parent.parent / "tests" / "cases" / "special"
+    with contextlib.redirect_stdout(io.StringIO()):
+        assert model.check_case(folder, pe_rows=3) == 0
+    report = io.StringIO()
+    with contextlib.redirect_stdout(report):
+        mismatches = model.check_case(folder, pe_rows=4)
+    assert mismatches > 0, "the PE_ROWS 4 order passed on the PE_ROWS 3 case"
+    assert "gradient_out beat" in report.getvalue() and "packed beat" not in report.getvalue()
 
 
 def main():
