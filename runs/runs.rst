@@ -1,0 +1,46 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is at the slow corner
+(SS, 0.63 V, 100 C) in the func mode. A figure that rests on the SRAMs'
+single typical view is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - worst hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - :doc:`synth-1`
+     - d4e5d2f
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 24,845 (cells and macros)
+   * - :doc:`synth-2`
+     - 8dfc52c
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 22,908 (cells and macros)
+   * - :doc:`place-1`
+     - ed27510
+     - detailed placement
+     - +80.4 (ideal clocks)
+     - 0
+     - +24.1 (ideal clocks)
+     - not routed
+     - not routed
+     - 10,383 cells, 12,792 macros, core 44,986
