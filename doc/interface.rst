@@ -656,9 +656,11 @@ The clocks must run during reset. The synchronizer output falls 2 or 3 cycles
 of its domain after the reset pin falls, or one cycle later if the first flop
 goes metastable, and it rises 2 or 3 cycles after the pin rises. The minimum
 lengths cover both synchronizer stages and the one-cycle synchronous reset of
-every pipeline register, gated or not, with margin. Clock gates are enabled
-while their domain is in reset, so the synchronous reset reaches every gated
-register.
+every pipeline register, gated or not, with margin. Clock gates in front of
+reset registers are enabled while their domain is in reset, so the synchronous
+reset reaches them. Registers that hold only data (band buffers, the dense
+buffer, reorder groups, lane buffers) have no reset, and no output or decision
+reads them before they are written.
 
 Every ready and valid output (streams and AXI) is the AND of its boundary
 register and its domain's synchronizer output. It is therefore low from the
@@ -727,7 +729,8 @@ Requests that meet
      - enable is sampled only at the start of a job, with the value that CTRL
        held before that edge. A running job is not affected by a later write.
    * - W1C or COUNTER_CLEAR write and an event in the same core cycle
-     - The clear wins for that cycle and the event is lost.
+     - The clear acts in the two core cycles after the axi_clk edge that
+       accepts the write. An event in either of those cycles is lost.
    * - gradient arrival and the choice between two held samples
      - The gradient belongs to the oldest held sample without a gradient,
        decided when its first beat reaches the unpacker.

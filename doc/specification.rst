@@ -396,9 +396,12 @@ reset synchronizers stay out of the chains.
 
 The clock gates are the kit's ICG cells in ``dit_clock_gate``, with scan_en as
 test enable. There is one gate per bank (its access enable) and one per enable
-of the array, the lane buffers and the large buffers (band buffers, dense
-buffer, reorder buffer). Each gate enable includes "domain in reset", so a
-synchronous reset reaches the gated registers.
+of the array and the lane buffers, and one per write group of the large
+buffers (each 16-bit entry of a band buffer or reorder group, each 32 bits of
+the dense buffer). A gate in front of reset registers is also enabled while its
+domain is in reset, so the synchronous reset reaches them. The large buffers
+hold only data and have no reset, which removes a hold multiplexer and a reset
+gate from every stored bit.
 
 Memories
 --------
