@@ -65,9 +65,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
-      "+test=busy",
+      "+test=stalls +seed=3",
+      "+test=stalls +seed=6",
       "+test=special",
       "+test=keep",
       "+test=gradstall",

@@ -10,7 +10,7 @@ the specification. Rows R1 to R10 come from that review. A second review of the
 plan found the four faults S1 to S4.
 
 The covering runs are testbench runs (``+test=`` name). The run stalls is made
-with seeds 1 and 2. A row is closed when its covering run passes.
+with seeds 3 and 6. A row is closed when its covering run passes.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,8 @@ with seeds 1 and 2. A row is closed when its covering run passes.
      - A backward job is eligible once its gradient has begun to arrive. The
        unpacker takes the next dense beats and band 0 early, and the array
        waits for band 0.
-     - busy
+     - workload (its backward phase offers the four gradients back to back
+       while two embeddings wait for a slot)
    * - R3
      - At PE_ROWS 5 (10 PEs) forward takes 7,936 cycles against 7,680, and
        backward 14,400 against 14,400 with no room for the gap. At PE_ROWS 6

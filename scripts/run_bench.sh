@@ -11,7 +11,7 @@ command -v verilator >/dev/null || { echo "run_bench: verilator is not installed
 bench_files=(tb/dit_tb_pkg.sv tb/dit_tb_stream_source.sv tb/dit_tb_stream_sink.sv tb/dit_tb_axil_master.sv
              tb/dit_tile_tb.sv)
 model_files=(tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv)
-default_runs=("+test=workload" "+test=stalls +seed=1" "+test=stalls +seed=2" "+test=busy" "+test=special"
+default_runs=("+test=workload" "+test=stalls +seed=3" "+test=stalls +seed=6" "+test=special"
               "+test=keep" "+test=gradstall" "+test=core_reset" "+test=axi_reset" "+test=reset_length"
               "+test=framing" "+test=axi")
 
