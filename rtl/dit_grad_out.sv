@@ -1,15 +1,19 @@
 // Gradient output unit
 
-module dit_grad_out (
+module dit_grad_out #(
+  parameter int PE_ROWS = 3
+) (
+  // PE_ROWS is the tile's own parameter (3 or 4). Row block R holds features PE_ROWS*R upwards,
+  // and a group sends only the rows that lie below feature 32.
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
   // Block descriptors
   input  logic         block_start,
   input  logic         block_backward,
+  input  logic [3:0]   block_row,
   /* verilator lint_off UNUSEDSIGNAL */
-  // A group follows bits 2:0 of the element block alone, and the row block is not needed.
-  input  logic [2:0]   block_row,
+  // A group follows bits 2:0 of the element block alone.
   input  logic [4:0]   block_col,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         block_job_first,
@@ -40,6 +44,13 @@ module dit_grad_out (
 
   localparam int DEPTH = 4;
 
+  // Row block geometry
+  localparam int RowBlocks = (32 + PE_ROWS - 1) / PE_ROWS;
+  localparam logic [3:0] LastBlock = 4'(RowBlocks - 1);
+  localparam logic [1:0] FullEnd = 2'(PE_ROWS - 1);
+  localparam logic [1:0] LastEnd = 2'(32 - PE_ROWS * (RowBlocks - 1) - 1);
+  localparam logic [3:0] LastResult = 4'(4 * PE_ROWS - 1);
+
   // Descriptor queue
   logic [DEPTH-1:0]    queue_backward;
   logic [DEPTH-1:0]    queue_buffer;
@@ -67,22 +78,24 @@ module dit_grad_out (
   logic [15:0]         drain1_rounded;
   logic [15:0]         drain2_data;
   logic [1:0]          drain2_write;
-  logic [3:0]          drain2_row_select;
+  logic [PE_ROWS-1:0]  drain2_row_select;
   logic [15:0]         drain2_col_select;
   logic [1:0]          drain2_done;
   logic                drain2_tag;
 
   // Reorder groups
-  logic [15:0]         group [2][4][16];
+  logic [15:0]         group [2][PE_ROWS][16];
   logic                drain2_abort;
   logic [1:0]          group_write;
-  logic [3:0]          row_write [2];
+  logic [PE_ROWS-1:0]  row_write [2];
   logic [1:0]          group_busy;
   logic [1:0]          group_full;
   logic [1:0]          group_tag;
   logic [1:0]          group_first;
   logic [1:0]          group_last;
   logic [1:0]          group_abort;
+  logic [1:0]          group_end [2];
+  logic                emit_end;
 
   // Room prediction
   logic                next_new_group;
@@ -93,10 +106,10 @@ module dit_grad_out (
   logic [1:0]          emit_row;
   logic                emit_taken;
   logic [255:0]        emit_beat;
-  logic [3:0]          emit_select [2];
+  logic [PE_ROWS-1:0]  emit_select [2];
 
   // Queue descriptors
-  assign result_last = drain_valid & (result_count == 4'd15);
+  assign result_last = drain_valid & (result_count == LastResult);
   assign push_tag = block_job_first ? ~job_tag : job_tag;
 
   always_ff @(posedge clk) begin
@@ -134,7 +147,9 @@ module dit_grad_out (
         queue_read <= queue_read + 2'd1;
       end
 
-      if (drain_valid) begin
+      if (result_last) begin
+        result_count <= '0;
+      end else if (drain_valid) begin
         result_count <= result_count + 4'd1;
       end
 
@@ -170,7 +185,7 @@ module dit_grad_out (
 
   always_ff @(posedge clk) begin
     drain2_data <= drain1_rounded;
-    drain2_row_select <= 4'b0001 << drain1_row;
+    drain2_row_select <= PE_ROWS'(4'b0001 << drain1_row);
     drain2_col_select <= 16'd1 << {drain1_offset, drain1_col};
     drain2_tag <= drain1_tag;
   end
@@ -189,14 +204,14 @@ module dit_grad_out (
 
   // Write reorder groups
   // Block Q of a row block fills columns 4(Q mod 4) .. +3 of group (Q / 4) mod 2. Every entry
-  // has its own clock gate and no reset, because a group is sent only after all 64 entries are
-  // written. A result whose job is aborted in the cycle of its write is dropped as well.
+  // has its own clock gate and no reset, because a group is sent only after all of its entries
+  // are written. A result whose job is aborted in the cycle of its write is dropped as well.
   assign drain2_abort = job_abort & (drain2_tag == job_tag);
 
   for (genvar b = 0; b < 2; b++) begin : g_group_write
     assign group_write[b] = drain2_write[b] & ~drain2_abort;
 
-    for (genvar i = 0; i < 4; i++) begin : g_row
+    for (genvar i = 0; i < PE_ROWS; i++) begin : g_row
       assign row_write[b][i] = group_write[b] & drain2_row_select[i];
 
       for (genvar c = 0; c < 16; c++) begin : g_entry
@@ -220,17 +235,17 @@ module dit_grad_out (
   end
 
   // Send beats
-  // Row k of a group is feature 4R+k, elements 16q .. 16q+15. The first beat of a job waits
-  // for gout_release.
+  // Row k of a group is feature PE_ROWS*R+k, elements 16q .. 16q+15. The first beat of a job
+  // waits for gout_release.
   // Select the emitted row
   for (genvar b = 0; b < 2; b++) begin : g_emit_select
-    assign emit_select[b] = {4{emit_buffer == 1'(b)}} & (4'b0001 << emit_row);
+    assign emit_select[b] = {PE_ROWS{emit_buffer == 1'(b)}} & PE_ROWS'(4'b0001 << emit_row);
   end
 
   always_comb begin
     emit_beat = '0;
     for (int b = 0; b < 2; b++) begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < PE_ROWS; i++) begin
         for (int c = 0; c < 16; c++) begin
           emit_beat[16*c +: 16] = emit_beat[16*c +: 16] | (group[b][i][c] & {16{emit_select[b][i]}});
         end
@@ -240,7 +255,8 @@ module dit_grad_out (
 
   assign out_valid = group_full[emit_buffer] & (~group_first[emit_buffer] | (emit_row != 2'd0) | gout_release);
   assign out_data = emit_beat;
-  assign out_last = group_last[emit_buffer] & (emit_row == 2'd3);
+  assign emit_end = emit_row == group_end[emit_buffer];
+  assign out_last = group_last[emit_buffer] & emit_end;
   assign emit_taken = out_valid & out_ready;
 
   always_ff @(posedge clk) begin
@@ -248,9 +264,11 @@ module dit_grad_out (
       emit_buffer <= 1'b0;
       emit_row <= '0;
     end else if (emit_taken) begin
-      emit_row <= emit_row + 2'd1;
-      if (emit_row == 2'd3) begin
+      if (emit_end) begin
         emit_buffer <= ~emit_buffer;
+        emit_row <= '0;
+      end else begin
+        emit_row <= emit_row + 2'd1;
       end
     end
   end
@@ -264,7 +282,8 @@ module dit_grad_out (
   end
 
   // Track groups
-  // A group is busy from the block that opens it until its fourth beat is loaded.
+  // A group is busy from the block that opens it until its last beat is loaded. The last row
+  // block sends only its rows below feature 32.
   for (genvar b = 0; b < 2; b++) begin : g_group
     assign group_abort[b] = job_abort & group_busy[b] & (group_tag[b] == job_tag);
 
@@ -275,6 +294,7 @@ module dit_grad_out (
         group_tag[b] <= 1'b0;
         group_first[b] <= 1'b0;
         group_last[b] <= 1'b0;
+        group_end[b] <= FullEnd;
       end else if (group_abort[b]) begin
         group_busy[b] <= 1'b0;
         group_full[b] <= 1'b0;
@@ -286,6 +306,7 @@ module dit_grad_out (
             group_busy[b] <= 1'b1;
             group_tag[b] <= push_tag;
             group_first[b] <= block_job_first;
+            group_end[b] <= (block_row == LastBlock) ? LastEnd : FullEnd;
           end
           if (block_job_last) begin
             group_last[b] <= 1'b1;
@@ -296,7 +317,7 @@ module dit_grad_out (
           group_full[b] <= 1'b1;
         end
 
-        if (emit_taken && emit_buffer == 1'(b) && emit_row == 2'd3) begin
+        if (emit_taken && emit_buffer == 1'(b) && emit_end) begin
           group_busy[b] <= 1'b0;
           group_full[b] <= 1'b0;
           group_first[b] <= 1'b0;
@@ -335,6 +356,7 @@ module dit_grad_out (
       assert (!(drain_valid && queue_count == 3'd0));
       assert (!(block_start && job_abort));
       assert (!(block_start && block_backward && block_col[1:0] == 2'd0 && group_busy[block_col[2]]));
+      assert (!(block_start && block_backward && block_row > LastBlock));
     end
   end
 

@@ -46,6 +46,7 @@ module dit_grad_unpack (
   logic [5:0]          discard_phase;
   logic                kill;
   logic                orphan_now;
+  logic                ring_settling;
   logic                take;
   logic                take_pair;
   logic                take_orphan;
@@ -115,12 +116,16 @@ module dit_grad_unpack (
   logic [255:0]        gmat_write_data;
 
   // Decide the beat at the input
+  // held_unpaired follows a pairing or a release one cycle late. After a gradient that ends on
+  // its first beat, or a release of more than one sample, the next first beat waits one cycle
+  // so that it is not paired from the old value.
   assign orphan_now = ~held_unpaired | core_reset_seen;
+  assign ring_settling = grad_pair | (grad_release & (grad_release_count != 3'd1));
   assign beat_load_ok = (beat_count == 5'd0) | ((beat_count == 5'd1) & consume);
 
   always_comb begin
     if (expect_first) begin
-      in_ready = orphan_now | dense_free;
+      in_ready = (orphan_now | dense_free) & ~ring_settling;
     end else if (paired && beat_index >= 6'(DENSE_BEATS)) begin
       in_ready = beat_load_ok;
     end else begin
@@ -592,9 +597,23 @@ module dit_grad_unpack (
     .read_data  (gmat_word)
   );
 
+  // Arm the checks after the first reset cycle
+  // The flop starts at 0 in simulation, so the checks stay off until reset has reached the
+  // logic, even when the synchronizer output powers up high. Only the checks read it, so
+  // synthesis removes it.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the protocol
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(take_band_beat && beat_count > 5'd1));
       assert (!(entry_valid && band_full));
     end

@@ -1,6 +1,8 @@
 // Operand steering
 
-module dit_operand_steer (
+module dit_operand_steer #(
+  parameter int PE_ROWS = 3
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
@@ -14,12 +16,14 @@ module dit_operand_steer (
   input  logic                  read_column,
   input  logic                  read_half,
   input  logic                  gmat_read,
+  input  logic                  gmat_read_upper,
+  input  logic [1:0]            gmat_read_offset,
   // Step command, address cycle
   input  logic                  step_valid,
   input  logic                  step_phase,
   input  logic                  step_first,
   input  logic                  step_last,
-  input  logic [3:0]            step_acc_en,
+  input  logic [PE_ROWS-1:0]    step_acc_en,
   input  logic                  step_backward,
   input  logic                  step_dense,
   input  logic [2:0]            step_element,
@@ -42,8 +46,8 @@ module dit_operand_steer (
   output logic                  in_phase,
   output logic                  in_first,
   output logic                  in_last,
-  output logic [3:0][15:0]      in_row,
-  output logic [3:0]            in_row_acc_en,
+  output logic [PE_ROWS-1:0][15:0] in_row,
+  output logic [PE_ROWS-1:0]    in_row_acc_en,
   output logic [1:0][15:0]      in_col
 );
 
@@ -58,6 +62,8 @@ module dit_operand_steer (
   logic            read1_column;
   logic            read1_half;
   logic            gmat1_valid;
+  logic            gmat1_upper;
+  logic [1:0]      gmat1_offset;
   logic [3:0]      sample_select;
   logic            read2_odd;
   logic            read2_lane_load;
@@ -66,7 +72,6 @@ module dit_operand_steer (
   logic [3:0]      read2_feat0_index;
   logic            read2_column;
   logic            read2_half;
-  logic            gmat2_valid;
   logic            read3_odd;
   logic            read3_lane_load;
   logic [2:0]      read3_lane;
@@ -80,7 +85,7 @@ module dit_operand_steer (
   logic            step1_phase;
   logic            step1_first;
   logic            step1_last;
-  logic [3:0]      step1_acc_en;
+  logic [PE_ROWS-1:0] step1_acc_en;
   logic            step1_backward;
   logic            step1_dense;
   logic [2:0]      step1_element;
@@ -91,7 +96,7 @@ module dit_operand_steer (
   logic            step2_phase;
   logic            step2_first;
   logic            step2_last;
-  logic [3:0]      step2_acc_en;
+  logic [PE_ROWS-1:0] step2_acc_en;
   logic            step2_backward;
   logic            step2_dense;
   logic [2:0]      step2_element;
@@ -102,7 +107,7 @@ module dit_operand_steer (
   logic            step3_phase;
   logic            step3_first;
   logic            step3_last;
-  logic [3:0]      step3_acc_en;
+  logic [PE_ROWS-1:0] step3_acc_en;
   logic            step3_backward;
   logic            step3_dense;
   logic [2:0]      step3_element;
@@ -114,7 +119,7 @@ module dit_operand_steer (
   logic            step4_phase;
   logic            step4_first;
   logic            step4_last;
-  logic [3:0]      step4_acc_en;
+  logic [PE_ROWS-1:0] step4_acc_en;
   logic [15:0]     row_select;
   logic            row_matrix;
   logic            row_one;
@@ -125,25 +130,24 @@ module dit_operand_steer (
   logic [15:0]     forward_select;
 
   // Read register and lane buffers
-  logic [127:0]                   read_word;
-  logic [127:0]                   sample_word;
-  logic [255:0]                   matrix_word;
-  logic [7:0][1:0][7:0][15:0]     lane_buffer;
-  logic [3:0][15:0]               column_lane;
-  logic [3:0][15:0]               matrix_lane;
-  logic [3:0][15:0]               matrix_column;
-  logic [3:0][15:0]               row_next;
-  logic [1:0][15:0]               column_next;
+  logic [127:0]                       read_word;
+  logic [127:0]                       sample_word;
+  logic [PE_ROWS-1:0]                 matrix_load;
+  logic [PE_ROWS-1:0][3:0]            matrix_select;
+  logic [PE_ROWS-1:0][3:0][15:0]      matrix_row;
+  logic [PE_ROWS-1:0][1:0][7:0][15:0] row_buffer;
+  logic [3:0][1:0][7:0][15:0]         column_buffer;
+  logic [3:0][15:0]                   column_lane;
+  logic [PE_ROWS-1:0][15:0]           matrix_lane;
+  logic [PE_ROWS-1:0][15:0]           matrix_column;
+  logic [PE_ROWS-1:0][15:0]           row_next;
+  logic [1:0][15:0]                   column_next;
 
   // Clock gates
   logic                           pipe_enable;
   logic                           pipe_clk;
   logic                           read_enable;
   logic                           read_clk;
-  logic                           matrix_enable;
-  logic                           matrix_clk;
-  logic [7:0][1:0]                lane_enable;
-  logic [7:0][1:0]                lane_clk;
   logic                           column_enable;
   logic                           column_clk;
   logic                           matrix_lane_enable;
@@ -152,7 +156,7 @@ module dit_operand_steer (
 
   // Gate the pipeline while no job runs or drains
   assign pipe_enable = ~rst_n | step_valid | gmat_read | (|read_pair) | read1_valid | gmat1_valid |
-                       (|sample_select) | gmat2_valid | read3_lane_load | read3_feat0 | read3_column |
+                       (|sample_select) | (|matrix_load) | read3_lane_load | read3_feat0 | read3_column |
                        step1_valid | step2_valid | step3_valid | step4_valid | in_valid;
 
   dit_clock_gate u_pipe_gate (
@@ -175,6 +179,8 @@ module dit_operand_steer (
       read1_column <= 1'b0;
       read1_half <= 1'b0;
       gmat1_valid <= 1'b0;
+      gmat1_upper <= 1'b0;
+      gmat1_offset <= '0;
       step1_valid <= 1'b0;
       step1_phase <= 1'b0;
       step1_first <= 1'b0;
@@ -197,6 +203,8 @@ module dit_operand_steer (
       read1_column <= read_column;
       read1_half <= read_half;
       gmat1_valid <= gmat_read;
+      gmat1_upper <= gmat_read_upper;
+      gmat1_offset <= gmat_read_offset;
       step1_valid <= step_valid;
       step1_phase <= step_phase;
       step1_first <= step_first;
@@ -222,7 +230,7 @@ module dit_operand_steer (
       read2_feat0_index <= '0;
       read2_column <= 1'b0;
       read2_half <= 1'b0;
-      gmat2_valid <= 1'b0;
+      matrix_load <= '0;
       step2_valid <= 1'b0;
       step2_phase <= 1'b0;
       step2_first <= 1'b0;
@@ -243,7 +251,9 @@ module dit_operand_steer (
       read2_feat0_index <= read1_feat0_index;
       read2_column <= read1_column;
       read2_half <= read1_half;
-      gmat2_valid <= gmat1_valid;
+      for (int r = 0; r < PE_ROWS; r++) begin
+        matrix_load[r] <= gmat1_valid & (gmat1_upper == ({1'b0, gmat1_offset} + 3'(r) > 3'd3));
+      end
       step2_valid <= step1_valid;
       step2_phase <= step1_phase;
       step2_first <= step1_first;
@@ -258,6 +268,15 @@ module dit_operand_steer (
     end
   end
 
+  // Decode the sub-block row of each PE row
+  // PE row r holds sub-block row (offset + r) mod 4 of the lower word, or of the upper word
+  // past the end of the lower one.
+  always_ff @(posedge pipe_clk) begin
+    for (int r = 0; r < PE_ROWS; r++) begin
+      matrix_select[r] <= 4'b0001 << 2'(gmat1_offset + 2'(r));
+    end
+  end
+
   // Select the sample
   // This cycle holds the macro output, the pair select at each channel and this 4:1 select,
   // so nothing else may be added in front of the read register.
@@ -268,9 +287,8 @@ module dit_operand_steer (
     end
   end
 
-  // Capture the read registers
+  // Capture the read register
   assign read_enable = ~rst_n | (|sample_select);
-  assign matrix_enable = ~rst_n | gmat2_valid;
 
   dit_clock_gate u_read_gate (
     .clk         (clk),
@@ -279,19 +297,41 @@ module dit_operand_steer (
     .gated_clk   (read_clk)
   );
 
-  dit_clock_gate u_matrix_gate (
-    .clk         (clk),
-    .enable      (matrix_enable),
-    .test_enable (scan_en),
-    .gated_clk   (matrix_clk)
-  );
-
   always_ff @(posedge read_clk) begin
     read_word <= sample_word;
   end
 
-  always_ff @(posedge matrix_clk) begin
-    matrix_word <= gmat_word;
+  // Capture the gradient matrix rows
+  // Each PE row keeps only its own sub-block row of the word it needs. The 4:1 sub-row select
+  // sits in the cycle of the macro output, in place of the pair and sample selects of the bank
+  // path. When a step group needs two words, the upper one arrives a cycle ahead of the lower.
+  for (genvar r = 0; r < PE_ROWS; r++) begin : g_matrix_row
+    logic        enable;
+    logic        gated_clk;
+    logic [63:0] selected;
+    logic [63:0] entries;
+
+    assign enable = ~rst_n | matrix_load[r];
+
+    dit_clock_gate u_matrix_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_comb begin
+      selected = '0;
+      for (int s = 0; s < 4; s++) begin
+        selected = selected | ({64{matrix_select[r][s]}} & gmat_word[64 * s +: 64]);
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      entries <= selected;
+    end
+
+    assign matrix_row[r] = entries;
   end
 
   // Pipe tags to the read register stage
@@ -344,25 +384,34 @@ module dit_operand_steer (
 
   // Fill the forward lane buffers
   // Each forward lane has two chunk buffers, filled alternately by chunk parity, so a lane can
-  // be refilled anywhere in the 16 cycles before its next chunk is used.
+  // be refilled anywhere in the 16 cycles before its next chunk is used. Row lanes are
+  // 0 .. PE_ROWS-1 and column lanes 4 .. 7.
   for (genvar l = 0; l < 8; l++) begin : g_lane
-    for (genvar b = 0; b < 2; b++) begin : g_buffer
-      assign lane_enable[l][b] = ~rst_n | (read3_lane_load & (read3_lane == 3'(l)) & (read3_odd == 1'(b)));
+    if (l < PE_ROWS || l >= 4) begin : g_used
+      for (genvar b = 0; b < 2; b++) begin : g_buffer
+        logic         enable;
+        logic         gated_clk;
+        logic [127:0] chunk;
 
-      dit_clock_gate u_lane_gate (
-        .clk         (clk),
-        .enable      (lane_enable[l][b]),
-        .test_enable (scan_en),
-        .gated_clk   (lane_clk[l][b])
-      );
+        assign enable = ~rst_n | (read3_lane_load & (read3_lane == 3'(l)) & (read3_odd == 1'(b)));
 
-      logic [127:0] chunk;
+        dit_clock_gate u_lane_gate (
+          .clk         (clk),
+          .enable      (enable),
+          .test_enable (scan_en),
+          .gated_clk   (gated_clk)
+        );
 
-      always_ff @(posedge lane_clk[l][b]) begin
-        chunk <= read_word;
+        always_ff @(posedge gated_clk) begin
+          chunk <= read_word;
+        end
+
+        if (l < 4) begin : g_row
+          assign row_buffer[l][b] = chunk;
+        end else begin : g_column
+          assign column_buffer[l - 4][b] = chunk;
+        end
       end
-
-      assign lane_buffer[l][b] = chunk;
     end
   end
 
@@ -398,10 +447,10 @@ module dit_operand_steer (
   );
 
   always_comb begin
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < PE_ROWS; r++) begin
       matrix_column[r] = '0;
       for (int c = 0; c < 4; c++) begin
-        matrix_column[r] = matrix_column[r] | ({16{step3_gmat_select[c]}} & matrix_word[64 * r + 16 * c +: 16]);
+        matrix_column[r] = matrix_column[r] | ({16{step3_gmat_select[c]}} & matrix_row[r][c]);
       end
     end
   end
@@ -449,11 +498,13 @@ module dit_operand_steer (
   end
 
   // Select row operands
-  for (genvar r = 0; r < 4; r++) begin : g_row_operand
+  // A PE row whose accumulate enable is low gets operand 0, as in the dense step and for the
+  // idle rows of a short row block.
+  for (genvar r = 0; r < PE_ROWS; r++) begin : g_row_operand
     logic [255:0] chunks;
     logic [15:0]  operand;
 
-    assign chunks = {lane_buffer[r][1], lane_buffer[r][0]};
+    assign chunks = {row_buffer[r][1], row_buffer[r][0]};
 
     always_comb begin
       operand = {16{row_matrix}} & matrix_lane[r];
@@ -465,7 +516,7 @@ module dit_operand_steer (
       end
     end
 
-    assign row_next[r] = operand;
+    assign row_next[r] = {16{step4_acc_en[r]}} & operand;
   end
 
   // Select column operands
@@ -475,8 +526,8 @@ module dit_operand_steer (
     logic [255:0] odd_chunks;
     logic [15:0]  operand;
 
-    assign even_chunks = {lane_buffer[4 + 2 * c][1], lane_buffer[4 + 2 * c][0]};
-    assign odd_chunks = {lane_buffer[5 + 2 * c][1], lane_buffer[5 + 2 * c][0]};
+    assign even_chunks = {column_buffer[2 * c][1], column_buffer[2 * c][0]};
+    assign odd_chunks = {column_buffer[2 * c + 1][1], column_buffer[2 * c + 1][0]};
 
     always_comb begin
       operand = ({16{column_back_even}} & column_lane[2 * c]) | ({16{column_back_odd}} & column_lane[2 * c + 1]);

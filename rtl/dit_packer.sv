@@ -1,13 +1,18 @@
 // Packed output unit
 
-module dit_packer (
+module dit_packer #(
+  parameter int PE_ROWS = 3
+) (
+  // PE_ROWS is the tile's own parameter (3 or 4). Row block R holds features PE_ROWS*R upwards
+  // and takes the column blocks from the one that holds feature PE_ROWS*R+1 up to 7. The last row
+  // block has column block 7 alone, and its results for rows past feature 31 are dropped.
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
   // Block descriptors
   input  logic         block_start,
   input  logic         block_backward,
-  input  logic [2:0]   block_row,
+  input  logic [3:0]   block_row,
   /* verilator lint_off UNUSEDSIGNAL */
   // Forward blocks have column blocks 0 .. 7, so bits 4:3 are not needed here.
   input  logic [4:0]   block_col,
@@ -35,9 +40,35 @@ module dit_packer (
 
   localparam int DEPTH = 4;
 
+  // Row block geometry
+  localparam int RowBlocks = (32 + PE_ROWS - 1) / PE_ROWS;
+  localparam logic [3:0] LastBlock = 4'(RowBlocks - 1);
+  localparam int LastFeature = PE_ROWS * (RowBlocks - 1);
+  localparam logic [3:0] LastResult = 4'(4 * PE_ROWS - 1);
+
+  // Feature 0 fills four rows of buffer 0 at any PE_ROWS
+  localparam int Buffer0Rows = 4;
+  localparam int Sources = Buffer0Rows + PE_ROWS + 1;
+
+  // Count the corner entries ahead of (row, col) in row-major order
+  // The corner keeps only the entries of the last row block that lie above the diagonal.
+  function automatic int corner_index(input int row, input int col);
+    corner_index = 0;
+    for (int i = 0; i < PE_ROWS; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        if ((4 * i + k < 4 * row + col) && (LastFeature + i < 28 + k)) begin
+          corner_index = corner_index + 1;
+        end
+      end
+    end
+  endfunction
+
+  localparam int CornerSize = corner_index(PE_ROWS, 0);
+  localparam logic [4:0] CornerEnd = 5'(CornerSize - 1);
+
   // Descriptor queue
   logic [DEPTH-1:0]    queue_backward;
-  logic [2:0]          queue_row [DEPTH];
+  logic [3:0]          queue_row [DEPTH];
   logic [2:0]          queue_col [DEPTH];
   logic [1:0]          queue_write;
   logic [1:0]          queue_read;
@@ -45,7 +76,7 @@ module dit_packer (
   logic [3:0]          result_count;
   logic                result_last;
   logic                head_backward;
-  logic [2:0]          head_row;
+  logic [3:0]          head_row;
   logic [2:0]          head_col;
 
   // Drain pipeline
@@ -53,17 +84,18 @@ module dit_packer (
   logic [1:0]          drain1_row;
   logic [1:0]          drain1_col;
   logic [31:0]         drain1_data;
-  logic [2:0]          drain1_band;
+  logic [3:0]          drain1_band;
   logic [2:0]          drain1_block;
   logic                drain1_band_done;
+  logic                drain1_last_band;
   logic [15:0]         drain1_rounded;
-  logic [5:0]          drain1_corner;
+  logic [CornerSize-1:0] drain1_corner;
   logic [15:0]         drain2_data;
   logic [1:0]          drain2_write;
   logic                drain2_corner_write;
-  logic [3:0]          drain2_row_select;
+  logic [PE_ROWS-1:0]  drain2_row_select;
   logic [31:0]         drain2_col_select;
-  logic [5:0]          drain2_corner_select;
+  logic [CornerSize-1:0] drain2_corner_select;
   logic [1:0]          drain2_done;
   logic                drain2_corner_done;
 
@@ -72,12 +104,12 @@ module dit_packer (
   logic [3:0]          feat0_group_select;
   logic [3:0]          feat0_count;
 
-  // Band buffers and the band 7 corner
-  logic [15:0]         buffer0 [4][32];
-  logic [15:0]         buffer1 [4][32];
-  logic [15:0]         corner [6];
-  logic [3:0]          feat0_row_write;
-  logic [3:0]          drain_row_write [2];
+  // Band buffers and the last row block's corner
+  logic [15:0]         buffer0 [Buffer0Rows][32];
+  logic [15:0]         buffer1 [PE_ROWS][32];
+  logic [15:0]         corner [CornerSize];
+  logic [Buffer0Rows-1:0] buffer0_row_write;
+  logic [PE_ROWS-1:0]  buffer1_row_write;
   logic [7:0][15:0]    buffer0_lanes;
 
   // Occupancy
@@ -85,35 +117,37 @@ module dit_packer (
   logic [1:0]          buffer_full;
   logic                corner_busy;
   logic                corner_full;
+  logic                opens_band;
   logic                next_new_band;
-  logic [2:0]          next_band;
+  logic [3:0]          next_band;
   logic                room;
 
   // Emission walk
   logic                walk_feature0;
-  logic [2:0]          walk_band;
+  logic [3:0]          walk_band;
   logic [1:0]          walk_row;
   logic [4:0]          walk_col;
+  logic [4:0]          walk_feature;
+  logic                walk_corner;
   logic                walk_ready;
   logic                walk_end;
   logic                walk_issue;
-  logic [4:0]          walk_next_col;
   logic [4:0]          in_flight;
 
   // Read pipeline
   logic                read1_valid;
-  logic [8:0]          read1_source;
+  logic [Sources-1:0]  read1_source;
   logic [31:0]         read1_col_select;
   logic                read1_last;
   logic                read2_valid;
-  logic [8:0]          read2_source;
-  logic [15:0]         read2_rows [9];
+  logic [Sources-1:0]  read2_source;
+  logic [15:0]         read2_rows [Sources];
   logic                read2_last;
   logic [15:0]         read2_entry;
   logic                read3_valid;
   logic [15:0]         read3_entry;
   logic                read3_last;
-  logic [15:0]         column_pick [9];
+  logic [15:0]         column_pick [Sources];
 
   // Beat assembly
   logic [15:0]         staging [16];
@@ -123,25 +157,16 @@ module dit_packer (
   logic                staging_last;
   logic                taken;
 
-  // Index of entry (r, k) of block (7, 7) in the corner, r < k
-  function automatic logic [5:0] corner_select(input logic [1:0] r, input logic [1:0] k);
-    corner_select = '0;
-    case ({r, k})
-      4'b0001: corner_select = 6'b000001;
-      4'b0010: corner_select = 6'b000010;
-      4'b0011: corner_select = 6'b000100;
-      4'b0110: corner_select = 6'b001000;
-      4'b0111: corner_select = 6'b010000;
-      4'b1011: corner_select = 6'b100000;
-      default: corner_select = 6'b000000;
-    endcase
+  // Find the first column block of a row block, the one that holds feature PE_ROWS*R+1
+  function automatic logic [2:0] first_column(input logic [3:0] row_block);
+    first_column = 3'((PE_ROWS * int'(row_block) + 1) / 4);
   endfunction
 
   // Queue descriptors
   assign head_backward = queue_backward[queue_read];
   assign head_row = queue_row[queue_read];
   assign head_col = queue_col[queue_read];
-  assign result_last = drain_valid & (result_count == 4'd15);
+  assign result_last = drain_valid & (result_count == LastResult);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -161,7 +186,9 @@ module dit_packer (
         queue_read <= queue_read + 2'd1;
       end
 
-      if (drain_valid) begin
+      if (result_last) begin
+        result_count <= '0;
+      end else if (drain_valid) begin
         result_count <= result_count + 4'd1;
       end
 
@@ -188,19 +215,27 @@ module dit_packer (
   end
 
   // Round and place results
-  // Odd bands use buffer 0 and even bands buffer 1, because buffer 0 carries feature 0 ahead of
-  // band 0. Band 7 is a single block and goes to the corner, so the next job's band 0 never waits
-  // for it.
+  // Odd row blocks use buffer 0 and even ones buffer 1, because buffer 0 carries feature 0 ahead
+  // of row block 0. The last row block is a single block and goes to the corner, so the next
+  // job's row block 0 never waits for it.
   dit_bf16_round u_round (
     .value   (drain1_data),
     .rounded (drain1_rounded)
   );
 
-  assign drain1_corner = corner_select(drain1_row, drain1_col);
+  assign drain1_last_band = drain1_band == LastBlock;
+
+  for (genvar i = 0; i < PE_ROWS; i++) begin : g_corner_row
+    for (genvar k = 0; k < 4; k++) begin : g_corner_col
+      if (LastFeature + i < 28 + k) begin : g_kept
+        assign drain1_corner[corner_index(i, k)] = (drain1_row == 2'(i)) & (drain1_col == 2'(k));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     drain2_data <= drain1_rounded;
-    drain2_row_select <= 4'b0001 << drain1_row;
+    drain2_row_select <= PE_ROWS'(4'b0001 << drain1_row);
     drain2_col_select <= 32'd1 << {drain1_block, drain1_col};
     drain2_corner_select <= drain1_corner;
   end
@@ -212,12 +247,12 @@ module dit_packer (
       drain2_done <= '0;
       drain2_corner_done <= 1'b0;
     end else begin
-      drain2_write[0] <= drain1_valid & (drain1_band != 3'd7) & drain1_band[0];
-      drain2_write[1] <= drain1_valid & ~drain1_band[0];
-      drain2_corner_write <= drain1_valid & (drain1_band == 3'd7);
-      drain2_done[0] <= drain1_valid & drain1_band_done & (drain1_band != 3'd7) & drain1_band[0];
-      drain2_done[1] <= drain1_valid & drain1_band_done & ~drain1_band[0];
-      drain2_corner_done <= drain1_valid & drain1_band_done & (drain1_band == 3'd7);
+      drain2_write[0] <= drain1_valid & ~drain1_last_band & drain1_band[0];
+      drain2_write[1] <= drain1_valid & ~drain1_last_band & ~drain1_band[0];
+      drain2_corner_write <= drain1_valid & drain1_last_band;
+      drain2_done[0] <= drain1_valid & drain1_band_done & ~drain1_last_band & drain1_band[0];
+      drain2_done[1] <= drain1_valid & drain1_band_done & ~drain1_last_band & ~drain1_band[0];
+      drain2_corner_done <= drain1_valid & drain1_band_done & drain1_last_band;
     end
   end
 
@@ -234,51 +269,62 @@ module dit_packer (
 
   // Write band buffers
   // Every 16-bit entry has its own clock gate and no reset. The walk reads a band only after
-  // all of its entries are written, so an entry is never read before its first write.
-  for (genvar i = 0; i < 4; i++) begin : g_buffer_row
-    assign feat0_row_write[i] = feat0_valid & feat0_row_select[i];
-    assign drain_row_write[0][i] = drain2_write[0] & drain2_row_select[i];
-    assign drain_row_write[1][i] = drain2_write[1] & drain2_row_select[i];
+  // all of its entries are written, so an entry is never read before its first write. Row 3
+  // of buffer 0 takes feature 0 alone when PE_ROWS is 3.
+  for (genvar i = 0; i < Buffer0Rows; i++) begin : g_buffer0_row
+    if (i < PE_ROWS) begin : g_drained
+      assign buffer0_row_write[i] = drain2_write[0] & drain2_row_select[i];
+    end else begin : g_feature0
+      assign buffer0_row_write[i] = 1'b0;
+    end
 
     for (genvar c = 0; c < 32; c++) begin : g_entry
-      logic        entry0_write;
-      logic        entry0_clk;
-      logic        entry1_clk;
-      logic [15:0] entry0;
-      logic [15:0] entry1;
+      logic        entry_write;
+      logic        entry_clk;
+      logic [15:0] entry;
 
-      assign entry0_write = (feat0_row_write[i] & feat0_group_select[c / 8]) |
-                            (drain_row_write[0][i] & drain2_col_select[c]);
+      assign entry_write = (feat0_valid & feat0_row_select[i] & feat0_group_select[c / 8]) |
+                           (buffer0_row_write[i] & drain2_col_select[c]);
 
-      dit_clock_gate u_gate0 (
+      dit_clock_gate u_gate (
         .clk         (clk),
-        .enable      (entry0_write),
+        .enable      (entry_write),
         .test_enable (scan_en),
-        .gated_clk   (entry0_clk)
+        .gated_clk   (entry_clk)
       );
 
-      dit_clock_gate u_gate1 (
-        .clk         (clk),
-        .enable      (drain_row_write[1][i] & drain2_col_select[c]),
-        .test_enable (scan_en),
-        .gated_clk   (entry1_clk)
-      );
-
-      always_ff @(posedge entry0_clk) begin
-        entry0 <= buffer0_lanes[c % 8];
+      always_ff @(posedge entry_clk) begin
+        entry <= buffer0_lanes[c % 8];
       end
 
-      always_ff @(posedge entry1_clk) begin
-        entry1 <= drain2_data;
-      end
-
-      assign buffer0[i][c] = entry0;
-      assign buffer1[i][c] = entry1;
+      assign buffer0[i][c] = entry;
     end
   end
 
-  // Write the band 7 corner
-  for (genvar n = 0; n < 6; n++) begin : g_corner
+  for (genvar i = 0; i < PE_ROWS; i++) begin : g_buffer1_row
+    assign buffer1_row_write[i] = drain2_write[1] & drain2_row_select[i];
+
+    for (genvar c = 0; c < 32; c++) begin : g_entry
+      logic        entry_clk;
+      logic [15:0] entry;
+
+      dit_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (buffer1_row_write[i] & drain2_col_select[c]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= drain2_data;
+      end
+
+      assign buffer1[i][c] = entry;
+    end
+  end
+
+  // Write the corner
+  for (genvar n = 0; n < CornerSize; n++) begin : g_corner
     logic        corner_clk;
     logic [15:0] entry;
 
@@ -297,22 +343,24 @@ module dit_packer (
   end
 
   // Walk the entries in packed order
-  // Feature 0 is row-major over buffer 0. Row i of band R starts at column 4R+i+1.
+  // Feature 0 is row-major over buffer 0. Row i of row block R is feature a = PE_ROWS*R+i, and
+  // it runs from column a+1 to 31.
+  assign walk_corner = walk_band == LastBlock;
+
   always_comb begin
     if (walk_feature0) begin
       walk_ready = buffer_full[0];
       walk_end = (walk_row == 2'd3) & (walk_col == 5'd31);
-    end else if (walk_band == 3'd7) begin
+    end else if (walk_corner) begin
       walk_ready = corner_full;
-      walk_end = walk_col == 5'd5;
+      walk_end = walk_col == CornerEnd;
     end else begin
       walk_ready = walk_band[0] ? buffer_full[0] : buffer_full[1];
-      walk_end = (walk_row == 2'd3) & (walk_col == 5'd31);
+      walk_end = (walk_row == 2'(PE_ROWS - 1)) & (walk_col == 5'd31);
     end
   end
 
   assign walk_issue = walk_ready & (in_flight != 5'd16);
-  assign walk_next_col = {walk_band, walk_row + 2'd1} + 5'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -320,21 +368,25 @@ module dit_packer (
       walk_band <= '0;
       walk_row <= '0;
       walk_col <= '0;
+      walk_feature <= '0;
     end else if (walk_issue) begin
       if (walk_end) begin
-        walk_feature0 <= ~walk_feature0 & (walk_band == 3'd7);
-        walk_band <= walk_feature0 ? 3'd0 : walk_band + 3'd1;
+        walk_feature0 <= ~walk_feature0 & walk_corner;
+        walk_band <= walk_feature0 ? 4'd0 : walk_band + 4'd1;
         walk_row <= '0;
         if (walk_feature0) begin
           walk_col <= 5'd1;
-        end else if (walk_band >= 3'd6) begin
+          walk_feature <= '0;
+        end else if (walk_band >= LastBlock - 4'd1) begin
           walk_col <= '0;
         end else begin
-          walk_col <= {walk_band + 3'd1, 2'd0} + 5'd1;
+          walk_col <= walk_feature + 5'd2;
+          walk_feature <= walk_feature + 5'd1;
         end
       end else if (walk_col == 5'd31) begin
         walk_row <= walk_row + 2'd1;
-        walk_col <= walk_feature0 ? 5'd0 : walk_next_col;
+        walk_col <= walk_feature0 ? 5'd0 : walk_feature + 5'd2;
+        walk_feature <= walk_feature + 5'd1;
       end else begin
         walk_col <= walk_col + 5'd1;
       end
@@ -348,36 +400,39 @@ module dit_packer (
       read1_last <= 1'b0;
     end else begin
       read1_valid <= walk_issue;
-      read1_last <= walk_issue & walk_end & ~walk_feature0 & (walk_band == 3'd7);
+      read1_last <= walk_issue & walk_end & ~walk_feature0 & walk_corner;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (walk_feature0) begin
-      read1_source <= {5'd0, 4'b0001 << walk_row};
-    end else if (walk_band == 3'd7) begin
-      read1_source <= 9'b1_0000_0000;
-    end else if (walk_band[0]) begin
-      read1_source <= {5'd0, 4'b0001 << walk_row};
+    if (walk_feature0 || (!walk_corner && walk_band[0])) begin
+      read1_source <= Sources'(4'b0001 << walk_row);
+    end else if (walk_corner) begin
+      read1_source <= Sources'(1) << (Sources - 1);
     end else begin
-      read1_source <= {1'b0, 4'b0001 << walk_row, 4'd0};
+      read1_source <= Sources'(4'b0001 << walk_row) << Buffer0Rows;
     end
     read1_col_select <= 32'd1 << walk_col;
   end
 
   // Pick the column in every row
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < Buffer0Rows; i++) begin
       column_pick[i] = '0;
-      column_pick[4 + i] = '0;
       for (int c = 0; c < 32; c++) begin
         column_pick[i] = column_pick[i] | (buffer0[i][c] & {16{read1_col_select[c]}});
-        column_pick[4 + i] = column_pick[4 + i] | (buffer1[i][c] & {16{read1_col_select[c]}});
       end
     end
-    column_pick[8] = '0;
-    for (int n = 0; n < 6; n++) begin
-      column_pick[8] = column_pick[8] | (corner[n] & {16{read1_col_select[n]}});
+    for (int i = 0; i < PE_ROWS; i++) begin
+      column_pick[Buffer0Rows + i] = '0;
+      for (int c = 0; c < 32; c++) begin
+        column_pick[Buffer0Rows + i] = column_pick[Buffer0Rows + i] |
+                                       (buffer1[i][c] & {16{read1_col_select[c]}});
+      end
+    end
+    column_pick[Sources - 1] = '0;
+    for (int n = 0; n < CornerSize; n++) begin
+      column_pick[Sources - 1] = column_pick[Sources - 1] | (corner[n] & {16{read1_col_select[n]}});
     end
   end
 
@@ -393,7 +448,7 @@ module dit_packer (
 
   always_ff @(posedge clk) begin
     read2_source <= read1_source;
-    for (int s = 0; s < 9; s++) begin
+    for (int s = 0; s < Sources; s++) begin
       read2_rows[s] <= column_pick[s];
     end
   end
@@ -401,7 +456,7 @@ module dit_packer (
   // Pick the row
   always_comb begin
     read2_entry = '0;
-    for (int s = 0; s < 9; s++) begin
+    for (int s = 0; s < Sources; s++) begin
       read2_entry = read2_entry | (read2_rows[s] & {16{read2_source[s]}});
     end
   end
@@ -501,6 +556,8 @@ module dit_packer (
 
   // Track buffer occupancy
   // A buffer is busy from the block that opens its band until the walk leaves it.
+  assign opens_band = block_col[2:0] == first_column(block_row);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_busy <= '0;
@@ -511,8 +568,8 @@ module dit_packer (
     end else begin
       if (block_start && !block_backward && block_job_first) begin
         buffer_busy <= 2'b11;
-      end else if (block_start && !block_backward && block_col[2:0] == block_row) begin
-        if (block_row == 3'd7) begin
+      end else if (block_start && !block_backward && opens_band) begin
+        if (block_row == LastBlock) begin
           corner_busy <= 1'b1;
         end else if (block_row[0]) begin
           buffer_busy[0] <= 1'b1;
@@ -538,10 +595,10 @@ module dit_packer (
       end
 
       if (walk_issue && walk_end) begin
-        if (walk_feature0 || (walk_band != 3'd7 && walk_band[0])) begin
+        if (walk_feature0 || (!walk_corner && walk_band[0])) begin
           buffer_busy[0] <= 1'b0;
           buffer_full[0] <= 1'b0;
-        end else if (walk_band == 3'd7) begin
+        end else if (walk_corner) begin
           corner_busy <= 1'b0;
           corner_full <= 1'b0;
         end else begin
@@ -553,23 +610,23 @@ module dit_packer (
   end
 
   // Predict the needs of the next forward block
-  // A job's first block needs both buffers, for feature 0 and band 0.
+  // A job's first block needs both buffers, for feature 0 and row block 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_new_band <= 1'b1;
       next_band <= '0;
     end else if (block_start && !block_backward) begin
       next_new_band <= block_job_last | (block_col[2:0] == 3'd7);
-      next_band <= block_job_last ? 3'd0 : block_row + 3'd1;
+      next_band <= block_job_last ? 4'd0 : block_row + 4'd1;
     end
   end
 
   always_comb begin
     if (!next_new_band) begin
       room = 1'b1;
-    end else if (next_band == 3'd0) begin
+    end else if (next_band == 4'd0) begin
       room = ~buffer_busy[0] & ~buffer_busy[1];
-    end else if (next_band == 3'd7) begin
+    end else if (next_band == LastBlock) begin
       room = ~corner_busy;
     end else if (next_band[0]) begin
       room = ~buffer_busy[0];
@@ -593,6 +650,7 @@ module dit_packer (
       assert (!(drain_valid && queue_count == 3'd0));
       assert (!(feat0_valid && drain2_write[0]));
       assert (!(read3_valid && staging_full));
+      assert (!(block_start && !block_backward && block_row > LastBlock));
     end
   end
 

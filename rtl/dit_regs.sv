@@ -1,7 +1,7 @@
 // AXI register file
 
 module dit_regs #(
-  parameter int PE_ROWS = 4,
+  parameter int PE_ROWS = 3,
   parameter int PE_COLUMNS = 2
 ) (
   input  logic             clk,

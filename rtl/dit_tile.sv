@@ -1,7 +1,7 @@
 // Dhahran-DIT tile
 
 module dit_tile #(
-  parameter int PE_ROWS = 4
+  parameter int PE_ROWS = 3
 ) (
   // Core clock and reset
   input  logic         clk,
@@ -140,7 +140,7 @@ module dit_tile #(
   logic                   gout_release;
   logic                   block_start;
   logic                   block_backward;
-  logic [2:0]             block_row;
+  logic [3:0]             block_row;
   logic [4:0]             block_col;
   logic                   block_job_first;
   logic                   block_job_last;
@@ -155,6 +155,8 @@ module dit_tile #(
   logic                   read_half;
   logic                   gmat_read;
   logic [5:0]             gmat_read_addr;
+  logic                   gmat_read_upper;
+  logic [1:0]             gmat_read_offset;
   logic [255:0]           gmat_word;
   logic [4:0]             dense_index;
   logic [63:0]            dense_elems;
@@ -162,7 +164,7 @@ module dit_tile #(
   logic                   step_phase;
   logic                   step_first;
   logic                   step_last;
-  logic [3:0]             step_acc_en;
+  logic [PE_ROWS-1:0]     step_acc_en;
   logic                   step_backward;
   logic                   step_dense;
   logic [2:0]             step_element;
@@ -389,7 +391,9 @@ module dit_tile #(
   end
 
   // Sequence jobs and blocks
-  dit_sequencer u_sequencer (
+  dit_sequencer #(
+    .PE_ROWS (PE_ROWS)
+  ) u_sequencer (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .ctrl_enable        (ctrl_enable),
@@ -434,6 +438,8 @@ module dit_tile #(
     .read_half          (read_half),
     .gmat_read          (gmat_read),
     .gmat_read_addr     (gmat_read_addr),
+    .gmat_read_upper    (gmat_read_upper),
+    .gmat_read_offset   (gmat_read_offset),
     .step_valid         (step_valid),
     .step_phase         (step_phase),
     .step_first         (step_first),
@@ -448,7 +454,9 @@ module dit_tile #(
   );
 
   // Steer operands to the array
-  dit_operand_steer u_operand_steer (
+  dit_operand_steer #(
+    .PE_ROWS (PE_ROWS)
+  ) u_operand_steer (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
@@ -461,6 +469,8 @@ module dit_tile #(
     .read_column      (read_column),
     .read_half        (read_half),
     .gmat_read        (gmat_read),
+    .gmat_read_upper  (gmat_read_upper),
+    .gmat_read_offset (gmat_read_offset),
     .step_valid       (step_valid),
     .step_phase       (step_phase),
     .step_first       (step_first),
@@ -511,7 +521,9 @@ module dit_tile #(
   );
 
   // Pack forward results
-  dit_packer u_packer (
+  dit_packer #(
+    .PE_ROWS (PE_ROWS)
+  ) u_packer (
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
@@ -565,7 +577,9 @@ module dit_tile #(
   );
 
   // Send embedding gradients
-  dit_grad_out u_grad_out (
+  dit_grad_out #(
+    .PE_ROWS (PE_ROWS)
+  ) u_grad_out (
     .clk                  (clk),
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
