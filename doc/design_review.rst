@@ -7,7 +7,8 @@ across the whole design: ordinary operation, then limits, errors and mode
 changes, then budgets. Cases were worked by hand and nothing was run. Every
 fault below was shown with a concrete failing case, and its fix is now part of
 the specification. Rows R1 to R10 come from that review. A second review of the
-plan found the four faults S1 to S4.
+plan found the four faults S1 to S4. The cases of both reviews describe the
+plan as reviewed, with four PE rows. Row V1 was found in verification.
 
 The covering runs are testbench runs (``+test=`` name). The run stalls is made
 with seeds 3 and 6. A row is closed when its covering run passes.
@@ -50,16 +51,16 @@ with seeds 3 and 6. A row is closed when its covering run passes.
        (12 PEs) forward takes 6,912 against 6,400 and backward 12,352 against
        12,000.
      - medium
-     - PE_ROWS is 4 (3 also meets the limits). A larger array needs a new
-       mapping whose counts the model checks first.
-     - model count at PE_ROWS 4 against 8/P, workload (pe_count)
+     - PE_ROWS is 3 (6 PEs), and 4 also meets the limits. A larger array
+       needs a new mapping whose counts the model checks first.
+     - model count at PE_ROWS 3 and 4 against 8/P, workload (pe_count)
    * - R4
      - A dense gradient element of +infinity is the column operand of the
        dense step. Rows 1 to 3 multiply it by a row operand of 0 and become
        NaN, although their true sums are finite.
      - medium
-     - An accumulate enable travels with the row operand and is low for rows 1
-       to 3 in the dense step.
+     - An accumulate enable travels with the row operand and is low for every
+       row but row 0 in the dense step.
      - special
    * - R5
      - emb_in_ready comes from a register with a synchronous reset. rst_n
@@ -112,8 +113,8 @@ with seeds 3 and 6. A row is closed when its covering run passes.
        3,000 cycles. After row block 0 (2,112 cycles) row block 1 reads
        sub-blocks that still hold the previous sample's values.
      - medium
-     - One written bit per band. Row block *r* starts only after band *r* is
-       written.
+     - One written bit per band. A row block starts only after the bands that
+       hold its rows are written.
      - gradstall
    * - S1
      - After a core reset alone, a gradient source that was not reset returns
@@ -148,6 +149,17 @@ with seeds 3 and 6. A row is closed when its covering run passes.
        last beat is taken with a correct ``_last``. On a framing error the job
        is aborted and its results are dropped.
      - framing, gradstall
+   * - V1
+     - A gradient arrives with ``_last`` on its first beat while held sample A
+       waits for its gradient. That beat pairs the gradient with A and fails
+       it in the same cycle. The release freed the sample paired before A, if
+       it was still held or computing, rather than A. A stayed held, so the
+       next gradient, which belongs to a later sample, paired with A.
+     - high
+     - The release frees the sample paired in that cycle, and the unpacker
+       waits one cycle before it takes the next first beat, so that the slot
+       ring has settled.
+     - framing
 
 The first review also checked the following and found them sound: the bank
 addressing and read bandwidth, the band sizes of the packer and its 31 triangle

@@ -85,7 +85,7 @@ and CTRL is 0 afterwards.
 
 #. Start clk and axi_clk, hold rst_n and axi_aresetn low for at least their
    minimum length, and release them.
-#. Read ID (offset 0x000). It reads 0xD17E_0204 (2 PE columns, PE_ROWS 4).
+#. Read ID (offset 0x000). It reads 0xD17E_0203 (2 PE columns, PE_ROWS 3).
 #. Clear core_reset_seen by writing 0x0001_0000 to STATUS.
 #. Write CTRL with keep_features set if the first samples are for training
    (their features are then held for the backward pass), and enable set. The

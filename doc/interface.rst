@@ -172,8 +172,9 @@ delay is 0 on every budgeted port.
      - scan_clk
      - shift mode only
 
-The parameter ``PE_ROWS`` is 4. The tile has two modes, set by case analysis
-on the test ports:
+The parameter ``PE_ROWS`` is 3. It sets the order of the gradient output and
+the ID register. The tile has two modes, set by case analysis on the test
+ports:
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +231,9 @@ bottom MLP.
      - beat 38
    * - gradient out
      - 256
-     - *b* = 32\ *R* + 4\ *q* + *k*: E[4\ *R*\ +\ *k*][16\ *q* .. 16\ *q*\ +15]
+     - *b* = 24\ *R* + 3\ *q* + *k* for *R* < 10, *k* < 3, and
+       *b* = 240 + 2\ *q* + *k* for *R* = 10, *k* < 2:
+       E[3\ *R*\ +\ *k*][16\ *q* .. 16\ *q*\ +15]
      - beat 255
 
 The triangle list holds the 496 strictly upper-triangle entries (*a* < *b*) of a
@@ -285,9 +288,15 @@ gradients G[*a*][*b*] of those entries.
      - 15
 
 Row 1 of the triangle thus begins in the last lane of beat 9, and rows do not
-align with beats. In the gradient output, beat 0 carries E[0][0..15], beat 1
-carries E[1][0..15], beat 4 carries E[0][16..31], beat 37 carries E[5][16..31]
-and beat 255 carries E[31][112..127].
+align with beats.
+
+The gradient output is sent by row blocks of three features, *R* = 0 to 10,
+and within a row block by 16-element chunks *q* = 0 to 7, one beat per feature
+of the row block. Row block 10 holds features 30 and 31 only, so a sample is
+10 x 24 + 16 = 256 beats. Beat 0 carries E[0][0..15], beat 1 carries
+E[1][0..15], beat 3 carries E[0][16..31], beat 24 carries E[3][0..15], beat 37
+carries E[4][64..79], beat 240 carries E[30][0..15] and beat 255 carries
+E[31][112..127].
 
 Computation
 -----------
@@ -521,7 +530,7 @@ and has no effect.
      - ID
      - RO
      - constant
-     - [31:16] 0xD17E, [15:8] PE columns (2), [7:0] PE_ROWS (4)
+     - [31:16] 0xD17E, [15:8] PE columns (2), [7:0] PE_ROWS (3)
    * - 0x004
      - CTRL
      - RW
@@ -715,7 +724,8 @@ Requests that meet
    * - unpacker and the array on the gradient matrix
      - Array reads have priority. The unpacker writes the next sample's words
        only after the running job's last read of the matrix, and a job starts
-       row block *R* only after band *R* of its own gradient is written.
+       a row block only after the bands of its own gradient that hold the row
+       block's features are written.
    * - AXI read and write accepted on the same edge
      - Both are accepted independently. The read returns the value from
        before the write.

@@ -59,7 +59,7 @@ first, because its accumulator loop decides whether 1.111 ns holds.
    * - dit_grad_unpack
      - dense buffer, band buffer, gradient matrix writes
    * - dit_grad_out
-     - 4 x 16 reorder buffer and gradient output stream
+     - 3 x 16 reorder groups and gradient output stream
    * - dit_axil_slave, dit_regs, dit_counters
      - AXI4-Lite slave, registers, counters and status
    * - dit_stream_skid
@@ -107,49 +107,67 @@ No stage may be added, because the cycle counts rest on this latency.
 
 The eight macros present 1,024 read bits. The pair select reduces them to four
 128-bit buses at the channels, and the sample select picks one at the centre
-of the bank row. In the forward pass each of the eight lanes (four row and four
-column features) reads one chunk every 16 cycles, all from the same bank, so
-the read port is half used. In the backward pass one chunk of feature *j* is
-read every step for the column operands, and the gradient matrix supplies one
-word every four steps for the row operands.
+of the bank row. In the forward pass each of the seven lanes (three row and
+four column features) reads one chunk every 16 cycles, all from the same bank,
+so the read port is less than half used. The read slot of a row lane without
+a feature stays empty.
+
+In the backward pass one chunk of feature *j* is read every step for the column
+operands. The gradient matrix supplies the row operands, and one of its words
+holds four rows of S for four steps. The rows of a row block can lie in two
+such words (row block 1 holds features 3 to 5), and the sequencer then reads
+two words every four steps instead of one. The word that holds the later rows
+is read one cycle ahead of the other, in phase B of the step before or in the
+last cycle of the previous block. The matrix read port has room for both
+reads, because the unpacker holds its write in every cycle with a read.
 
 Compute array
 -------------
 
-The array has PE_ROWS x 2 processing elements, with PE_ROWS = 4. Row operands
+The array has PE_ROWS x 2 processing elements, with PE_ROWS = 3. Row operands
 enter at the west edge and move east one PE a cycle. Column operands enter at
 the north edge and move south. Each PE multiplies two BF16 operands exactly
 into FP32 and adds the product into an FP32 accumulator. The adder is a
 two-stage pipeline, so each PE works on two outputs in alternate cycles
 (phases A and B of a step). The loop then closes in two cycles and the result
-is exactly the sequential FP32 sum. An output block is 4 x 4, four rows against
-four columns with two columns per PE column.
+is exactly the sequential FP32 sum. An output block is 3 x 4, three rows
+against four columns with two columns per PE column.
+
+The features are taken three at a time in 11 row blocks. Row block *R* holds
+rows(*R*) = min(3, 32 - 3\ *R*) features, 3\ *R* to 3\ *R* + rows(*R*) - 1, so
+the last row block holds features 30 and 31 only. A PE row *i* >= rows(*R*) is
+idle in that block. Its row operand is 0 (0x0000), its accumulate enable is
+low, and the consumers ignore its drain results.
 
 After the last step of a block each PE moves its two results into a drain
 register and starts the next block in the next cycle. Results leave on a drain
-chain at one per cycle, so the 16 results of a block need 16 cycles against the
-64 or more that a block lasts.
+chain at one per cycle, so the 12 results of a block need 12 cycles against the
+64 or more that a block lasts. The array drains all 12 in every block, idle
+rows included.
 
-In the forward pass block (*R*, *C*) computes D[4\ *R*\ +\ *i*][4\ *C*\ +\ *j*]
-over 128 element steps, with X[4\ *R*\ +\ *i*][*e*] as row operand and
+In the forward pass block (*R*, *C*) computes D[3\ *R*\ +\ *i*][4\ *C*\ +\ *j*]
+over 128 element steps, with X[3\ *R*\ +\ *i*][*e*] as row operand and
 X[4\ *C*\ +\ *j*][*e*] as column operand.
 
-In the backward pass block (*R*, *Q*) computes E[4\ *R*\ +\ *i*][4\ *Q*\ +\ *j*]
-over 32 steps *j'*, with S[4\ *R*\ +\ *i*][*j'*] as row operand and
+In the backward pass block (*R*, *Q*) computes E[3\ *R*\ +\ *i*][4\ *Q*\ +\ *j*]
+over 32 steps *j'*, with S[3\ *R*\ +\ *i*][*j'*] as row operand and
 X[*j'*][4\ *Q*\ +\ *j*] as column operand. Blocks of row block 0 have one more
 step in front, the dense step, with 1.0 as the row operand of row 0 and g0 as
 the column operand. An accumulate enable travels with the row operand and is
-low for rows 1 to 3 in that step, so they keep their sums. Otherwise a dense
+low for rows 1 and 2 in that step, so they keep their sums. Otherwise a dense
 gradient of infinity times their row operand of 0 would make them NaN.
 
 Output and gradient units
 -------------------------
 
 **Packer.** The packed output of a sample is the 8 beats of feature 0, read
-again from the banks, followed by 31 beats of the triangle. The blocks of one
-row block fill a band buffer of 4 rows x 32 entries (2,048 bits), which is
-sent in packed order once the band is complete. The funnel that turns a band
-into beats is the wide select of the packer and may be pipelined freely.
+again from the banks, followed by 31 beats of the triangle. The blocks of row
+block *R* fill a band buffer of 3 rows x 32 entries (1,536 bits). Once they
+are complete, the entries of rows 3\ *R* to 3\ *R* + rows(*R*) - 1 above the
+diagonal are sent in packed order. Two band buffers alternate, and the first
+keeps 4 rows (2,048 bits) because it also holds the 128 elements of feature 0
+ahead of row block 0. The funnel that turns a band into beats is the wide
+select of the packer and may be pipelined freely.
 
 **Gradient unpacker.** The first 8 beats of a gradient go to the dense buffer
 (2,048 bits). The remaining entries arrive band by band, where band *r* is
@@ -160,17 +178,19 @@ sub-block (*r*, *c*) of S, entry (*i*, *j*) at bits 16(4\ *i*\ +\ *j*)+15 :
 16(4\ *i*\ +\ *j*). Band *r* takes 15 - 2\ *r* words (8 - *r* sub-blocks and
 7 - *r* transposes), 64 words in all.
 
-Row block *r* of the backward pass needs bands 0 to *r* only, so compute starts
-after band 0 and the later bands are unpacked while it runs. The unpacker takes
+Row block *R* of the backward pass needs only the bands that hold its rows,
+bands 0 to floor((3\ *R* + rows(*R*) - 1) / 4), so compute starts after band 0
+and the later bands are unpacked while it runs. The unpacker takes
 the next sample's dense beats once the running job has finished row block 0,
 and its band 0 once the current band 7 is written. It writes ``u_gmat`` for the
 next sample only after the running job's last read of it, and the array's reads
 always have priority over its writes.
 
 **Gradient output.** A backward block finishes every 64 cycles (66 in row block
-0). The reorder buffer holds 4 features x 16 elements, collects four blocks and
-sends them as four beats, one per feature. The first beat of a sample is held
-back until its gradient's last beat has been taken with a correct ``_last``.
+0). A reorder group holds 3 features x 16 elements, collects four blocks and
+sends them as three beats, one per feature (two in the last row block). The
+first beat of a sample is held back until its gradient's last beat has been
+taken with a correct ``_last``.
 
 Slot ring and job selection
 ---------------------------
@@ -199,9 +219,9 @@ job has elapsed and CTRL.enable is 1. It takes, in this order of preference:
 Otherwise it checks again in the next cycle. Preferring a backward job whose
 gradient has only begun to arrive, rather than one whose band 0 is written,
 keeps a ready forward job from taking its turn during the band 0 writes. A
-backward job starts row block *R* only once band *R* of its own gradient is
-written, and otherwise waits at the block boundary. It never reads a word of
-the previous sample.
+backward job starts row block *R* only once the bands of its own gradient that
+the row block needs are written, and otherwise waits at the block boundary. It
+never reads a word of the previous sample.
 
 A gradient is paired with the oldest held sample that has no gradient yet,
 when its first beat reaches the unpacker. The array never stalls inside a
@@ -213,15 +233,16 @@ Schedule and cycle counts
 
 A step is two cycles, one for each phase.
 
-**Forward.** Row blocks *R* = 0 to 7 each run the column blocks *C* = *R* to 7,
-which is 8 + 7 + ... + 1 = 36 blocks. Each block runs 128 steps (256 cycles),
-so a sample takes 36 x 256 = 9,216 cycles. Only entries with *a* < *b* are
-sent.
+**Forward.** Row blocks *R* = 0 to 10 each run the column blocks
+*C* = floor((3\ *R* + 1) / 4) to 7, which are exactly the blocks that hold a
+pair *a* < *b*. That is 8 + 7 + 7 + 6 + 5 + 4 + 4 + 3 + 2 + 1 + 1 = 48 blocks.
+Each block runs 128 steps (256 cycles), so a sample takes 48 x 256 = 12,288
+cycles. Only entries with *a* < *b* are sent.
 
-**Backward.** Row blocks *R* = 0 to 7 each run element blocks *Q* = 0 to 31
-(elements 4\ *Q* to 4\ *Q*\ +3), 256 blocks of 32 steps (64 cycles), or 16,384
+**Backward.** Row blocks *R* = 0 to 10 each run element blocks *Q* = 0 to 31
+(elements 4\ *Q* to 4\ *Q*\ +3), 352 blocks of 32 steps (64 cycles), or 22,528
 cycles. The dense step adds one step to each of the 32 blocks of row block 0,
-so a sample takes 256 x 64 + 32 x 2 = 16,448 cycles.
+so a sample takes 352 x 64 + 32 x 2 = 22,592 cycles.
 
 **Gaps.** The first step of a job enters the array exactly GAP_F = 16 cycles
 after the last step of a forward job, or GAP_B = 32 cycles after the last step
@@ -232,25 +253,40 @@ the pipeline between jobs, and after a backward job the writes of the next
 gradient's band 0 (15 words) behind the last read of the matrix. They are fixed
 so that every interval can be predicted exactly.
 
-Back to back and without stalls, a forward sample leaves every 9,216 + 16 =
-9,232 cycles and a backward sample every 16,448 + 32 = 16,480 cycles. The
+Back to back and without stalls, a forward sample leaves every 12,288 + 16 =
+12,304 cycles and a backward sample every 22,592 + 32 = 22,624 cycles. The
 reference model computes each sample's interval, gaps included, and the
 testbench compares every measured interval with it exactly.
 
-.. list-table:: Throughput at 8 PEs
+.. list-table:: Throughput at 6 PEs (the build) and 8 PEs
    :header-rows: 1
 
-   * - pass
+   * - PEs
+     - pass
      - array cycles
      - interval with gap
      - limit
      - margin
-   * - forward
+   * - 6
+     - forward
+     - 12,288
+     - 12,304
+     - 12,800
+     - 496 cycles (3.9%)
+   * - 6
+     - backward
+     - 22,592
+     - 22,624
+     - 24,000
+     - 1,376 cycles (5.7%)
+   * - 8
+     - forward
      - 9,216
      - 9,232
      - 9,600
      - 368 cycles (3.8%)
-   * - backward
+   * - 8
+     - backward
      - 16,448
      - 16,480
      - 18,000
@@ -310,9 +346,13 @@ limit and leaves no room for the gap.
      - 12,000
      - misses
 
-PE_ROWS is therefore 4, and 3 is the only other count that this mapping
-allows. A larger array needs a new mapping whose counts the model checks before
-it is chosen.
+PE_ROWS is 3, and 4 is the only other count that this mapping allows. The RTL
+builds with either. Three rows are chosen for size. The synthesized tile has
+61,725 cells at four rows (synth-2 in the run records), and the array alone
+has 28,111 cells at four rows and 20,786 at three (synth-1). Three rows (about
+54,400 cells) therefore come nearer to the planned 50,000 placed instances,
+and the scaled limits hold at 6 PEs. A larger array needs a new mapping whose
+counts the model checks before it is chosen.
 
 **Rebanking.** The plan before the current memory release used one 256x256
 macro per slot. That shape is withdrawn, so each slot now uses two 256x128
@@ -332,9 +372,9 @@ four cycles and every cycle count above is unchanged.
    * - operand latency
      - 4 cycles
      - 4 cycles
-   * - cycles per sample
-     - 9,216 forward, 16,448 backward
-     - 9,216 forward, 16,448 backward
+   * - cycles per sample at 6 PEs
+     - 12,288 forward, 22,592 backward
+     - 12,288 forward, 22,592 backward
 
 Clocks, resets and modes
 ------------------------
@@ -493,7 +533,7 @@ the middle gap and the ends.
     | B0 >|<  B1  B2 >|<  B3 |  AXI  | B4 >|<  B5  B6 >|<  B7       |
     |    bank-side registers at each channel mouth                   |
   W |  ingest      read register, sample select, steering   packer   | E
-    |  unpacker            PE array (4 x 2)              grad out    |
+    |  unpacker            PE array (3 x 2)              grad out    |
     | GMAT >            [keep-out]                                   |
     +----------------------------------------------------------------+
                south: scan ports
@@ -586,8 +626,9 @@ Open points
 
 - The outline is to be fixed at RTL freeze, when it joins the sign-off limits.
 - The cell area (8,300 um2) and the instance count (50,000) are planning
-  estimates until trial synthesis. PE_ROWS stays at 4 unless trial synthesis
-  forces 3.
+  estimates. The tile has not yet been synthesized whole at three PE rows, so
+  its 54,400 cells are an estimate from the array synthesized alone. That is
+  still above the planned 50,000 instances.
 - Every figure that rests on the single typical view of the SRAMs (macro
   access, the read cycle, macro clock slew and hold, the macro IR drop) is an
   estimate, and sign-off cannot make it more than that.
