@@ -44,3 +44,21 @@ single typical view is an estimate.
      - not routed
      - not routed
      - 10,383 cells, 12,792 macros, core 44,986
+   * - :doc:`synth-3`
+     - afbea33
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 21,712 (cells and macros)
+   * - :doc:`place-2`
+     - cbfd178
+     - detailed placement
+     - +86.6 (ideal clocks)
+     - 0
+     - +23.6 (ideal clocks)
+     - not routed
+     - not routed
+     - 9,388 cells and taps, 12,792 macros, core 42,655
