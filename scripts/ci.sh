@@ -37,8 +37,8 @@ mkdir -p build/ci
 
 step "model self-test" python3 model/test_dit_model.py
 step "generated cases match the model" python3 model/make_cases.py --check
-step "signoff lock, design, bench, mutants" signoff_partial build/ci/signoff_function.log \
-    signoff run signoff/dit_tile.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_function
+step "signoff lock, design, bench, coverage, mutants" signoff_partial build/ci/signoff_function.log \
+    signoff run signoff/dit_tile.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_function
 step "flow through global placement and its checks" make --no-print-directory ci-flow
 step "signoff early on the placed database" signoff_partial build/ci/signoff_early.log \
     signoff run signoff/dit_tile.toml --early build/dit_tile/5_place.odb -j "$jobs"

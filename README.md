@@ -2,7 +2,7 @@
 
 Dhahran-DIT is the pairwise dot-interaction tile of a recommendation training
 accelerator. In the forward pass it takes a sample of 32 BF16 embedding
-vectors of 128 elements, forms the 496 pairwise dot products on a 4 x 2 array
+vectors of 128 elements, forms the 496 pairwise dot products on a 3 x 2 array
 of BF16 multipliers with FP32 accumulators, and sends them rounded to BF16
 behind the dense vector. In the backward pass it takes the gradient of that
 packed vector and returns the gradient of every embedding. Four samples stay
@@ -10,49 +10,52 @@ in eight 256x128 SRAM banks for the backward pass, and a 64x256 SRAM holds the
 symmetric gradient matrix. The tile is built flat on ASAP7 for 900 MHz at the
 slow corner (SS, 0.63 V, 100 C).
 
-![placed tile](runs/place-1.png)
+![placed tile](runs/place-2.png)
 
 The design is **not signed off**. The figures below come from commit
-`ed27510`; the run named in each row made it.
+`cbfd178` (PE_ROWS = 3); the run named in each row made it. The cycle limits
+scale as 8 / PE count, so at 6 PEs they are 12,800 and 24,000 cycles.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.111 ns at SS | +80.4 ps worst setup slack, ideal clocks, placement parasitics | place-1 |
-| forward sample, back to back | at most 9,600 cycles at 8 PEs | 9,232 | bench workload |
-| backward sample, back to back | at most 18,000 cycles at 8 PEs | 16,480 | bench workload |
-| placed instances | about 50,000 (estimate) | 65,749 cells, 7,153 taps, 9 macros | place-1 |
-| outline | 1.5:1, 52% starting utilization | 262.494 x 174.960 um, 51.98% | place-1 |
-| SLVT share | at most 28% of instances | 0% | place-1 |
-| scan | 16 balanced chains | 16 chains of 1,277 to 1,278 flops | place-1 |
-| setup and hold in every mode, both corners | no negative slack | not run | |
-| IR drop | 3% per rail | not run | |
-| DRC, LVS | clean | not run | |
+| core clock | 1.111 ns at SS | +86.6 ps worst setup slack, ideal clocks, placement parasitics | place-2 |
+| forward sample, back to back | 9,600 cycles at 8 PEs (12,800 at 6) | 12,304 at 6 PEs | bench workload |
+| backward sample, back to back | 18,000 cycles at 8 PEs (24,000 at 6) | 22,624 at 6 PEs | bench workload |
+| placed instances | about 50,000 (estimate) | 57,503 cells, 6,874 taps, 9 macros | place-2 |
+| outline | 1.5:1, 52% starting utilization | 255.744 x 170.370 um, 52.00% | place-2 |
+| SLVT share | at most 28% of instances | 0% | place-2 |
+| scan | 16 balanced chains | 16 chains of 1,149 to 1,150 flops | place-2 |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | signoff --only coverage |
+| mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 16 of 20 | signoff --only mutants |
+| setup and hold in every mode, both corners | no negative slack | not run at three rows | |
+| IR drop | 3% per rail | not run at three rows | |
+| DRC, LVS | clean | not run at three rows | |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the reference model and its
-generated cases, the full-size RTL, the self-checking testbench (twelve runs,
-all passing), the constraints for the func and shift modes, and the flow from
-RTL through detailed placement on the designed floorplan.
+generated cases, the full-size RTL at three PE rows, the self-checking
+testbench (eleven runs, all passing), the constraints for the func and shift
+modes, the flow from RTL through detailed placement on the designed
+floorplan, and the project's own checks (scan shift simulation, four-state
+run, Vt mix, clocks, floorplan).
 
 Open:
-- PE_ROWS stays 4 in this netlist although three rows come nearer to the
-  planned 50,000 instances (about 54,400 cells against 61,725, runs/synth-2);
-  the move to three rows is the next RTL change.
-- Clock tree, routing, GDS and the full sign-off run have not been made.
-- RTL is not frozen; coverage is not yet in CI.
+- The clock tree, routing and GDS stages exist and have been run at four PE
+  rows only; no full sign-off run exists at three rows.
+- RTL is not frozen.
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs the model's
 self-test, checks the generated cases against the model, runs
-`signoff run signoff/dit_tile.toml --only lock,design,bench,mutants`, takes the
+`signoff run signoff/dit_tile.toml --only lock,design,bench,coverage,mutants`, takes the
 flow through placement with the floorplan and constraint checks, and runs
 `signoff run --early` on the placed database.
 
 | command | what it does |
 |---|---|
-| `make bench` | builds the testbench in Verilator and runs all twelve runs |
+| `make bench` | builds the testbench in Verilator and runs all eleven runs |
 | `make model` | the model's self-test and the check of tests/cases |
 | `make unit` | the processing-element unit test |
 | `make place` | synthesis, floorplan, scan, power grid and placement into build/dit_tile/ |
