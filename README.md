@@ -26,7 +26,7 @@ scale as 8 / PE count, so at 6 PEs they are 12,800 and 24,000 cycles.
 | SLVT share | at most 28% of instances | 0% | place-2 |
 | scan | 16 balanced chains | 16 chains of 1,149 to 1,150 flops | place-2 |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | signoff --only coverage |
-| mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 16 of 20 | signoff --only mutants |
+| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 16 of 20 | signoff --only mutants |
 | setup and hold in every mode, both corners | no negative slack | not run at three rows | |
 | IR drop | 3% per rail | not run at three rows | |
 | DRC, LVS | clean | not run at three rows | |
