@@ -6,6 +6,8 @@ BUILD       := build/$(DESIGN)
 YOSYS       ?= yosys
 OPENROAD    ?= openroad -no_init -exit
 STAMP       := python3 flow/stamp.py
+PYTHON_EXE  ?= python3
+SIGNOFF     ?= signoff
 
 export TMPDIR := /tmp
 export DESIGN_JSON
@@ -13,8 +15,18 @@ export DESIGN_JSON
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
 FLOW_COMMON := flow/settings.tcl flow/tech.tcl
 SDC_FUNC := constraints/$(DESIGN).func.sdc constraints/$(DESIGN).boundary.sdc
+SDC_SHIFT := constraints/$(DESIGN).shift.sdc constraints/$(DESIGN).boundary.sdc
 
-.PHONY: all synth floorplan scan pdn place ci-flow clean-flow
+# Layout views for the GDS
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# The project's own checks, run by make signoff beside the sign-off tool
+SIGNOFF_CHECKS ?= own-checks
+
+.PHONY: all synth floorplan scan pdn place cts route finish gds signoff ci-flow clean-flow
 .PHONY: check-floorplan check-floorplan-fails check-constraints check-constraints-fails check-withdrawn-macro
 
 all: place
@@ -56,6 +68,35 @@ pdn: scan
 
 place: pdn
 	$(call run_stage,5_place,$(BUILD)/5_place.odb,$(BUILD)/4_pdn.odb $(BUILD)/1_synth.syncs flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(SDC_FUNC),$(OPENROAD) flow/place.tcl)
+
+cts: place
+	$(call run_stage,6_1_cts,$(BUILD)/6_1_cts.odb,$(BUILD)/5_place.odb flow/cts.tcl $(FLOW_COMMON) $(SDC_FUNC),$(OPENROAD) flow/cts.tcl)
+	$(call run_stage,6_2_shift,$(BUILD)/6_2_shift.odb,$(BUILD)/6_1_cts.odb flow/shift.tcl $(FLOW_COMMON) $(SDC_SHIFT),$(OPENROAD) flow/shift.tcl)
+
+route: cts
+	$(call run_stage,6_3_grt,$(BUILD)/6_3_grt.odb,$(BUILD)/6_2_shift.odb flow/grt.tcl $(FLOW_COMMON) $(SDC_FUNC),$(OPENROAD) flow/grt.tcl)
+	$(call run_stage,6_4_route,$(BUILD)/6_4_route.odb,$(BUILD)/6_3_grt.odb flow/route.tcl $(FLOW_COMMON),$(OPENROAD) flow/route.tcl)
+
+finish: route
+	$(call run_stage,6_5_finish,$(BUILD)/6_final.odb,$(BUILD)/6_4_route.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FUNC),$(OPENROAD) flow/finish.tcl)
+
+gds: finish
+	$(call run_stage,6_6_gds,$(BUILD)/6_final.gds,$(BUILD)/6_final.def flow/gds.py,$(PYTHON_EXE) flow/gds.py --def $(BUILD)/6_final.def --top $(DESIGN) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty 'fakeram.*' --out $(BUILD)/6_final.gds)
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+
+# Sign-off runs even when a project check fails, and either failure fails the target
+signoff: gds
+	@failed=""; \
+	for target in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml || failed="$$failed sign-off"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff: passed"
 
 # --------------------------------------------------------------------------
 # Flow checks
@@ -141,3 +182,107 @@ unit:
 # The test command of the README, run by CI
 ci:
 	bash scripts/ci.sh
+
+# --------------------------------------------------------------------------
+# Own checks
+# They judge the final database once it exists, and the placed one until then.
+# --------------------------------------------------------------------------
+
+CHECKS := build/checks
+CHECK_FINAL_DB = $(firstword $(wildcard $(BUILD)/6_final.odb) $(BUILD)/5_place.odb)
+CHECK_CLOCK_STAGE = $(if $(wildcard $(BUILD)/6_final.odb),routed,placed)
+CHECK_BROKEN_CHAIN := 5
+
+.PHONY: own-checks scan-shift-sim four-state-sim check-vt-mix check-clocks
+.PHONY: check-scan-shift-sim-fails check-four-state-sim-fails check-vt-mix-fails check-clocks-fails
+
+scan-shift-sim:
+	SCAN_DB=$(CHECK_FINAL_DB) bash scripts/scan_shift_sim.sh
+
+# The simulation must reject a netlist with one chain opened at the scan input of its last flop
+check-scan-shift-sim-fails:
+	@rm -rf $(CHECKS)/scan_broken && mkdir -p $(CHECKS)/scan_broken
+	@if [ -f $(BUILD)/6_final.v ]; then cp $(BUILD)/6_final.v $(CHECKS)/scan_broken/intact.v; \
+	else CHECK_DB=$(CHECK_FINAL_DB) CHECK_NETLIST=$(CHECKS)/scan_broken/intact.v $(OPENROAD) scripts/scan_netlist.tcl \
+	  > $(CHECKS)/scan_broken/netlist.log 2>&1 || { cat $(CHECKS)/scan_broken/netlist.log; exit 1; }; fi
+	python3 scripts/break_scan_chain.py --netlist $(CHECKS)/scan_broken/intact.v --chains $(BUILD)/scan_chains.txt \
+	  --chain $(CHECK_BROKEN_CHAIN) --output $(CHECKS)/scan_broken/dit_tile.v
+	@if SCAN_NETLIST=$(CHECKS)/scan_broken/dit_tile.v SCAN_WORK=$(CHECKS)/scan_broken \
+	  bash scripts/scan_shift_sim.sh > $(CHECKS)/scan_broken/run.log 2>&1; then \
+	  cat $(CHECKS)/scan_broken/run.log; echo "check-scan-shift-sim-fails: FAILED, the broken chain passed"; exit 1; \
+	fi
+	@grep -E "chain $(CHECK_BROKEN_CHAIN) .*FAIL|FAIL 1 of 16 chains" $(CHECKS)/scan_broken/run.log
+	@test $$(grep -c -E "chain $(CHECK_BROKEN_CHAIN) .*FAIL|FAIL 1 of 16 chains" $(CHECKS)/scan_broken/run.log) -eq 2 || \
+	  { cat $(CHECKS)/scan_broken/run.log; echo "check-scan-shift-sim-fails: FAILED, not exactly chain $(CHECK_BROKEN_CHAIN) failed"; exit 1; }
+	@rm -rf $(CHECKS)/scan_broken/obj
+	@echo "check-scan-shift-sim-fails: passed, chain $(CHECK_BROKEN_CHAIN) alone was caught"
+
+four-state-sim:
+	bash scripts/four_state_sim.sh
+
+# The simulation must reject an RTL copy whose write response flag has no reset
+check-four-state-sim-fails:
+	@rm -rf $(CHECKS)/four_state_bad && mkdir -p $(CHECKS)/four_state_bad
+	@cp -r rtl $(CHECKS)/four_state_bad/rtl
+	@sed -i '0,/^      write_response <= 1.b0;$$/{//d}' $(CHECKS)/four_state_bad/rtl/dit_axil_slave.sv
+	@if cmp -s rtl/dit_axil_slave.sv $(CHECKS)/four_state_bad/rtl/dit_axil_slave.sv; then \
+	  echo "check-four-state-sim-fails: FAILED, the reset of write_response was not found"; exit 1; \
+	fi
+	@if FOUR_STATE_RTL=$(CHECKS)/four_state_bad/rtl FOUR_STATE_WORK=$(CHECKS)/four_state_bad \
+	  bash scripts/four_state_sim.sh > $(CHECKS)/four_state_bad/run.log 2>&1; then \
+	  cat $(CHECKS)/four_state_bad/run.log; echo "check-four-state-sim-fails: FAILED, the copy without the reset passed"; exit 1; \
+	fi
+	@grep -m 3 "four_state_tb: FAIL s_axi_bvalid" $(CHECKS)/four_state_bad/run.log || \
+	  { cat $(CHECKS)/four_state_bad/run.log; echo "check-four-state-sim-fails: FAILED, s_axi_bvalid was not reported"; exit 1; }
+	@echo "check-four-state-sim-fails: passed, the unknown s_axi_bvalid was caught"
+
+check-vt-mix:
+	CHECK_DB=$(CHECK_FINAL_DB) $(OPENROAD) scripts/check_vt_mix.tcl > $(CHECKS)/vt_mix.log 2>&1; \
+	  status=$$?; grep "check_vt_mix" $(CHECKS)/vt_mix.log; test $$status -eq 0
+
+# The check must reject a copy with every third LVT cell swapped to SLVT
+check-vt-mix-fails:
+	@mkdir -p $(CHECKS)/vt_mix
+	CHECK_DB=$(CHECK_FINAL_DB) CHECK_OUTPUT=$(CHECKS)/vt_mix/slvt_heavy.odb $(OPENROAD) scripts/damage_vt_mix.tcl \
+	  > $(CHECKS)/vt_mix/damage.log 2>&1 || { cat $(CHECKS)/vt_mix/damage.log; exit 1; }
+	@grep "damage_vt_mix" $(CHECKS)/vt_mix/damage.log
+	@if CHECK_DB=$(CHECKS)/vt_mix/slvt_heavy.odb $(OPENROAD) scripts/check_vt_mix.tcl > $(CHECKS)/vt_mix/check.log 2>&1; then \
+	  cat $(CHECKS)/vt_mix/check.log; echo "check-vt-mix-fails: FAILED, the SLVT-heavy copy passed"; exit 1; \
+	fi
+	@grep "check_vt_mix: FAIL" $(CHECKS)/vt_mix/check.log
+	@rm -f $(CHECKS)/vt_mix/slvt_heavy.odb
+	@echo "check-vt-mix-fails: passed, the SLVT-heavy copy was rejected"
+
+check-clocks:
+	@mkdir -p $(CHECKS)
+	@for mode in func shift; do \
+	  CHECK_MODE=$$mode CHECK_STAGE=$(CHECK_CLOCK_STAGE) CHECK_DB=$(CHECK_FINAL_DB) $(OPENROAD) scripts/check_clocks.tcl \
+	    > $(CHECKS)/clocks_$$mode.log 2>&1; \
+	  status=$$?; grep "^check_clocks" $(CHECKS)/clocks_$$mode.log; test $$status -eq 0 || exit 1; \
+	done
+	CHECK_STAGE=$(CHECK_CLOCK_STAGE) CHECK_DB=$(CHECK_FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl > $(CHECKS)/clocks_floorplan.log 2>&1; \
+	  status=$$?; grep -E "check_floorplan: (FAIL|keepout|pin_|routing|signal|routed|[0-9]+ passed)" $(CHECKS)/clocks_floorplan.log; test $$status -eq 0
+
+# The check must reject a clock-path transition limit of 10 ps
+check-clocks-fails:
+	@rm -rf $(CHECKS)/clocks_lowered && mkdir -p $(CHECKS)/clocks_lowered
+	@cp constraints/$(DESIGN).func.sdc constraints/$(DESIGN).boundary.sdc $(CHECKS)/clocks_lowered/
+	@echo 'set_max_transition -clock_path 10 [all_clocks]' >> $(CHECKS)/clocks_lowered/$(DESIGN).func.sdc
+	@if CHECK_MODE=func CHECK_STAGE=$(if $(wildcard $(BUILD)/6_final.odb),routed,cts) CHECK_DB=$(CHECK_FINAL_DB) \
+	  CHECK_SDC=$(CHECKS)/clocks_lowered/$(DESIGN).func.sdc $(OPENROAD) scripts/check_clocks.tcl \
+	  > $(CHECKS)/clocks_lowered/check.log 2>&1; then \
+	  cat $(CHECKS)/clocks_lowered/check.log; echo "check-clocks-fails: FAILED, the lowered limit passed"; exit 1; \
+	fi
+	@grep "clock-tree pins" $(CHECKS)/clocks_lowered/check.log
+	@echo "check-clocks-fails: passed, the lowered limit was caught"
+
+own-checks:
+	$(MAKE) --no-print-directory scan-shift-sim
+	$(MAKE) --no-print-directory check-scan-shift-sim-fails
+	$(MAKE) --no-print-directory four-state-sim
+	$(MAKE) --no-print-directory check-four-state-sim-fails
+	$(MAKE) --no-print-directory check-vt-mix
+	$(MAKE) --no-print-directory check-vt-mix-fails
+	$(MAKE) --no-print-directory check-clocks
+	$(MAKE) --no-print-directory check-clocks-fails
+	@echo "own-checks: passed"

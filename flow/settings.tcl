@@ -3,6 +3,9 @@
 # Design
 set design_name dit_tile
 set build_dir build/$design_name
+if {[info exists ::env(FLOW_BUILD_DIR)]} {
+  set build_dir $::env(FLOW_BUILD_DIR)
+}
 set thread_count 4
 
 # Synthesis
@@ -62,3 +65,33 @@ set pdn_m8_m9_cut_pitch 0.114
 # Placement
 set place_density 0.60
 set place_repair_design 1
+
+# Clock tree
+set macro_clock_pin clk
+set macro_gate_master ICGx8DC_ASAP7_75t_*
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx12_ASAP7_75t_L}
+set core_clock_port clk
+set axi_clock_mux u_axi_clock_mux.u_mux
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set cts_setup_margin 20
+set cts_hold_margin 25
+
+# Timing repair
+set repair_max_utilization 75
+set repair_max_buffer_percent 30
+set repair_hold_passes 3
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Global route
+set grt_layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.25 M7 0.25}
+set grt_congestion_iterations 100
+set grt_setup_margin 10
+set grt_hold_margin 30
+
+# Detailed route, with the thread count pinned
+set drt_thread_count 8
+set drt_end_iteration 40
+
+# Finishing
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -21,13 +21,13 @@ foreach macro $macro_names {
 set vt_list {LVT SLVT}
 set vt_tags {LVT L SLVT SL RVT R}
 
-proc cell_libs {vts} {
+proc cell_libs {vts {process SS}} {
   set libs {}
   foreach vt $vts {
     foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
-      lappend libs $::lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_$date.lib.gz
+      lappend libs $::lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_$date.lib.gz
     }
-    lappend libs $::lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    lappend libs $::lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
   }
   return $libs
 }
@@ -125,4 +125,44 @@ proc open_checkpoint {odb} {
   set_dont_use_cells
   set_parasitic_layers
   set_thread_count $::thread_count
+}
+
+# Name the timing corners after placement, slow first so that the tree is built there
+# The macros have only a typical view, so it serves both corners under the SDC's derate.
+set timing_corners {slow SS fast FF}
+
+proc read_corner_libraries {} {
+  suppress_message STA 1212
+  define_corners {*}[dict keys $::timing_corners]
+  dict for {corner process} $::timing_corners {
+    foreach lib [concat [cell_libs $::vt_list $process] $::macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Open a checkpoint with both corners
+proc open_corner_checkpoint {odb} {
+  read_db $odb
+  read_corner_libraries
+  set_dont_use_cells
+  set_parasitic_layers
+  set_thread_count $::thread_count
+}
+
+# Repair hold with the kit's delay cells, which the dont-use list bars elsewhere
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells [lmap cell $::hold_delay_cells {string cat */ $cell}]]
+  unset_dont_use $delay_cells
+
+  # Repeat, because one call can stop with endpoints left (RSZ-0064) that the next one mends
+  for {set pass 1} {$pass <= $::repair_hold_passes} {incr pass} {
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $::repair_max_buffer_percent -max_utilization $::repair_max_utilization
+    set slack [sta::worst_slack -min]
+    puts [format "repair: hold pass %d, worst hold slack %.1f ps" $pass $slack]
+    if {$slack >= 0} {
+      break
+    }
+  }
+  set_dont_use $delay_cells
 }

@@ -206,22 +206,61 @@ foreach bterm [$block getBTerms] {
   expect pin_keepout {![overlaps $box $keepout]} "pin $name in the keep-out"
 }
 
-# Routing layers: signals on M1 to M7, M8 and M9 for supply only
+# List the segments and vias of a routed wire as layer and box
+proc wire_boxes {wire} {
+  set boxes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set previous ""
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+      set previous ""
+    } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      lassign [$decoder getPoint] x y
+      if {$previous eq ""} {
+        set previous [list $x $y]
+      }
+      lassign $previous x0 y0
+      lappend boxes [list $layer [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x0, $x)}] [expr {max($y0, $y)}]]
+      set previous [list $x $y]
+    } elseif {$opcode in [list $::odb::dbWireDecoder_TECH_VIA $::odb::dbWireDecoder_VIA]} {
+      set via [expr {$opcode == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      set bottom [$via getBottomLayer]
+      set top [$via getTopLayer]
+      if {$previous ne ""} {
+        lappend boxes [list $bottom {*}$previous {*}$previous] [list $top {*}$previous {*}$previous]
+      }
+      set layer [expr {$layer eq $bottom ? $top : $bottom}]
+    }
+  }
+  return $boxes
+}
+
+# Routing layers: signals on M1 to M7, M8 and M9 for supply only, and no signal wire on M1 to M5 in the keep-out
 expect routing_layer_settings {$max_routing_layer eq "M7" && $supply_layers eq {M8 M9}} "routing layers set to $max_routing_layer with supply $supply_layers"
 set top_signal_level [[$tech findLayer $max_routing_layer] getRoutingLevel]
+set routed_nets 0
 foreach net [$block getNets] {
   set supply [expr {[$net getSigType] in {POWER GROUND}}]
   if {!$supply} {
     expect signal_special_wires {[llength [$net getSWires]] == 0} "signal net [$net getName] has special wires"
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {![$shape isVia]} {
-          expect signal_wire_layer {[[$shape getTechLayer] getRoutingLevel] <= $top_signal_level} "signal net [$net getName] on [[$shape getTechLayer] getName]"
-        }
+      incr routed_nets
+      foreach box [wire_boxes $wire] {
+        lassign $box layer x0 y0 x1 y1
+        expect signal_wire_layer {[$layer getRoutingLevel] <= $top_signal_level} "signal net [$net getName] on [$layer getName]"
+        set inside [expr {$x0 <= [$keepout xMax] && [$keepout xMin] <= $x1 && $y0 <= [$keepout yMax] && [$keepout yMin] <= $y1}]
+        expect keepout_signal_wires {[lsearch -exact $floorplan_keepout_layers [$layer getName]] < 0 || !$inside} "signal net [$net getName] on [$layer getName] in the keep-out"
       }
     }
   }
+}
+puts "check_floorplan: $routed_nets signal nets with wires"
+if {$stage eq "routed"} {
+  expect routed_wires {$routed_nets > 0} "the routed database has no signal wire"
 }
 
 # Taps: every cell within reach of a tap in its own row
@@ -276,7 +315,7 @@ proc sink_pins {net} {
   }
   return $pins
 }
-if {$stage eq "placed"} {
+if {$stage in {placed routed}} {
   set channel [open $build_dir/1_synth.syncs]
   set sync_prefixes [split [string trim [read $channel]] "\n"]
   close $channel
