@@ -62,3 +62,12 @@ single typical view is an estimate.
      - not routed
      - not routed
      - 9,388 cells and taps, 12,792 macros, core 42,655
+   * - :doc:`route-1`
+     - 9e7db20 (RTL of 1627d3e, four PE rows)
+     - GDS and full sign-off
+     - +14.2 (extracted)
+     - 0
+     - -36.4 (shift, FF)
+     - 0
+     - 0 (51,235 stock markers)
+     - 15,210 cells, 12,792 macros, core 44,986
