@@ -27,9 +27,9 @@ scale as 8 / PE count, so at 6 PEs they are 12,800 and 24,000 cycles.
 | scan | 16 balanced chains | 16 chains of 1,149 to 1,150 flops | place-2 |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | signoff --only coverage |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 16 of 20 | signoff --only mutants |
-| setup and hold in every mode, both corners | no negative slack | not run at three rows | |
-| IR drop | 3% per rail | not run at three rows | |
-| DRC, LVS | clean | not run at three rows | |
+| setup and hold in every mode, both corners | no negative slack | not run at three rows; at four rows +14.2 ps setup, -36.4 ps hold (estimate) | route-1 |
+| routing, DRC | clean | not run at three rows; at four rows 0 overflow, 0 router violations, 0 DRC markers beyond the stock classes | route-1 |
+| IR drop, LVS | 3% per rail, clean | not run at three rows; at four rows IR could not run (netlist refused) | route-1 |
 
 ## What is closed and what is open
 
@@ -42,8 +42,20 @@ run, Vt mix, clocks, floorplan).
 
 Open:
 - The clock tree, routing and GDS stages exist and have been run at four PE
-  rows only; no full sign-off run exists at three rows.
-- RTL is not frozen.
+  rows only (route-1, SIGNOFF FAIL); no full sign-off run exists at three
+  rows, and signoff/pending does not list the misses yet.
+- Hold repair after the clock tree added about 20,000 buffers at four rows,
+  most of them on scan inputs, so the placed count grew from 65,749 to
+  87,486 cells; the chains' order and the tree's skew need work before the
+  count nears the planned 50,000.
+- Four mutants in control logic survive (the array's clock enable stuck at 1
+  and its reset term inverted, and two sequencer terms that only act in cases
+  the gradient framing already excludes); analysis says none changes a port,
+  and no test has shown otherwise.
+- Assertions in the packer and the gradient output can fire before reset
+  when a simulation starts from random state; those in the sequencer and the
+  unpacker are guarded.
+- The RTL is not frozen.
 
 ## Building and testing
 
