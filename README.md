@@ -44,10 +44,11 @@ Open:
 - The clock tree, routing and GDS stages exist and have been run at four PE
   rows only (route-1, SIGNOFF FAIL); no full sign-off run exists at three
   rows, and signoff/pending does not list the misses yet.
-- Hold repair after the clock tree added about 20,000 buffers at four rows,
-  most of them on scan inputs, so the placed count grew from 65,749 to
-  87,486 cells; the chains' order and the tree's skew need work before the
-  count nears the planned 50,000.
+- At four rows the clock tree and timing repair took the placed count from
+  65,749 to 87,486 cells, and with the raised hold margins the first hold
+  pass alone added 22,712 buffers, most of them on scan inputs; the chains'
+  order and the tree's skew need work before the count nears the planned
+  50,000.
 - Four mutants in control logic survive (the array's clock enable stuck at 1
   and its reset term inverted, and two sequencer terms that only act in cases
   the gradient framing already excludes); analysis says none changes a port,
