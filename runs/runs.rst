@@ -71,3 +71,12 @@ single typical view is an estimate.
      - 0
      - 0 (51,235 stock markers)
      - 15,210 cells, 12,792 macros, core 44,986
+   * - :doc:`route-2`
+     - 9e7db20 (RTL of 1627d3e, four PE rows)
+     - GDS and full sign-off
+     - +16.4 (extracted)
+     - 0
+     - +10.6 (shift, FF)
+     - 0
+     - 0 (52,342 stock markers)
+     - 16,065 cells, 12,792 macros, core 44,986

@@ -27,9 +27,10 @@ scale as 8 / PE count, so at 6 PEs they are 12,800 and 24,000 cycles.
 | scan | 16 balanced chains | 16 chains of 1,149 to 1,150 flops | place-2 |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.3% of branches | signoff --only coverage |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 16 of 20 | signoff --only mutants |
-| setup and hold in every mode, both corners | no negative slack | not run at three rows; at four rows +14.2 ps setup, -36.4 ps hold (estimate) | route-1 |
-| routing, DRC | clean | not run at three rows; at four rows 0 overflow, 0 router violations, 0 DRC markers beyond the stock classes | route-1 |
-| IR drop, LVS | 3% per rail, clean | not run at three rows; at four rows IR could not run (netlist refused) | route-1 |
+| setup and hold in every mode, both corners | no negative slack | not run at three rows; at four rows +16.4 ps setup, +10.6 ps hold (estimate) | route-2 |
+| routing, DRC, LVS | clean | not run at three rows; at four rows 0 overflow, 0 router violations, 0 DRC markers beyond the stock classes, LVS passed | route-2 |
+| IR drop | 3% per rail | not run at three rows; at four rows 1.14% at 83.2 mW (estimate) | route-2 |
+| slew, structure | Liberty limits, no constant output or unread input | at four rows 10 pins over the slew limit, 2 constant outputs, 32 unread inputs, 16 doubly driven scan outputs | route-2 |
 
 ## What is closed and what is open
 
@@ -42,11 +43,12 @@ run, Vt mix, clocks, floorplan).
 
 Open:
 - The clock tree, routing and GDS stages exist and have been run at four PE
-  rows only (route-1, SIGNOFF FAIL); no full sign-off run exists at three
-  rows, and signoff/pending does not list the misses yet.
+  rows. The best run (route-2) ends SIGNOFF FAIL on structure, electrical
+  and record, which signoff/pending lists; no full sign-off run exists at
+  three rows.
 - At four rows the clock tree and timing repair took the placed count from
-  65,749 to 87,486 cells, and with the raised hold margins the first hold
-  pass alone added 22,712 buffers, most of them on scan inputs; the chains'
+  65,749 to 95,860 cells; with the raised hold margins the first hold pass
+  alone added 22,712 buffers, most of them on scan inputs; the chains'
   order and the tree's skew need work before the count nears the planned
   50,000.
 - Four mutants in control logic survive (the array's clock enable stuck at 1
