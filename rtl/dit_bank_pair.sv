@@ -166,9 +166,23 @@ module dit_bank_pair #(
     end
   end
 
+  // Arm the checks after the first reset cycle
+  // The flop starts at 0 in simulation, so the checks stay off until reset has reached the
+  // logic, even when the synchronizer output powers up high. Only the checks read it, so
+  // synthesis removes it.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check port use
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(write_enable && read_enable));
     end
   end

@@ -643,9 +643,23 @@ module dit_packer #(
     end
   end
 
+  // Arm the checks after the first reset cycle
+  // The flop starts at 0 in simulation, so the checks stay off until reset has reached the
+  // logic, even when the synchronizer output powers up high. Only the checks read it, so
+  // synthesis removes it.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the protocol
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(block_start && queue_count == 3'(DEPTH)));
       assert (!(drain_valid && queue_count == 3'd0));
       assert (!(feat0_valid && drain2_write[0]));
