@@ -58,3 +58,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the 16 chains are stitched after global placement; the RTL ties scan_out low"
+
+# AXI4-Lite: the slave answers only OKAY (0) and SLVERR (2), as the interface specification's
+# AXI4-Lite section states, so bit 0 of each response is always 0
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave returns only OKAY and SLVERR, which differ in bit 1 alone (interface specification, AXI4-Lite)"
+
+# AXI4-Lite inputs that the register map does not use
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are whole 32-bit words, so address bits 1:0 are ignored (interface specification, AXI4-Lite)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[2]", "s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]",
+         "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]",
+         "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+         "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
+         "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[3]"]
+reason = "the writable fields are CTRL bits 1:0, COUNTER_CLEAR bit 0 and the STATUS clear bits 19:16, so the other data bits and the strobes of bytes 1 and 3 have nothing to write (interface specification, register map)"
