@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 export DESIGN_JSON
 
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
-FLOW_COMMON := flow/settings.tcl flow/tech.tcl
+FLOW_COMMON := settings:flow/settings.tcl flow/tech.tcl
 SDC_FUNC := constraints/$(DESIGN).func.sdc constraints/$(DESIGN).boundary.sdc
 SDC_SHIFT := constraints/$(DESIGN).shift.sdc constraints/$(DESIGN).boundary.sdc
 
@@ -26,7 +26,7 @@ GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds
 # The project's own checks, run by make signoff beside the sign-off tool
 SIGNOFF_CHECKS ?= own-checks
 
-.PHONY: all synth floorplan scan pdn place cts route finish gds signoff ci-flow clean-flow
+.PHONY: all synth floorplan scan pdn place cts route eco finish gds signoff ci-flow clean-flow
 .PHONY: check-floorplan check-floorplan-fails check-constraints check-constraints-fails check-withdrawn-macro
 
 all: place
@@ -70,15 +70,20 @@ place: pdn
 	$(call run_stage,5_place,$(BUILD)/5_place.odb,$(BUILD)/4_pdn.odb $(BUILD)/1_synth.syncs flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(SDC_FUNC),$(OPENROAD) flow/place.tcl)
 
 cts: place
-	$(call run_stage,6_1_cts,$(BUILD)/6_1_cts.odb,$(BUILD)/5_place.odb flow/cts.tcl $(FLOW_COMMON) $(SDC_FUNC),$(OPENROAD) flow/cts.tcl)
+	$(call run_stage,6_1_cts,$(BUILD)/6_1_cts.odb,$(BUILD)/5_place.odb $(BUILD)/5_place.chains.txt $(BUILD)/1_synth.syncs flow/cts.tcl flow/scan.tcl $(FLOW_COMMON) $(SDC_FUNC),$(OPENROAD) flow/cts.tcl)
 	$(call run_stage,6_2_shift,$(BUILD)/6_2_shift.odb,$(BUILD)/6_1_cts.odb flow/shift.tcl $(FLOW_COMMON) $(SDC_SHIFT),$(OPENROAD) flow/shift.tcl)
 
 route: cts
 	$(call run_stage,6_3_grt,$(BUILD)/6_3_grt.odb,$(BUILD)/6_2_shift.odb flow/grt.tcl $(FLOW_COMMON) $(SDC_FUNC),$(OPENROAD) flow/grt.tcl)
 	$(call run_stage,6_4_route,$(BUILD)/6_4_route.odb,$(BUILD)/6_3_grt.odb flow/route.tcl $(FLOW_COMMON),$(OPENROAD) flow/route.tcl)
 
-finish: route
-	$(call run_stage,6_5_finish,$(BUILD)/6_final.odb,$(BUILD)/6_4_route.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FUNC),$(OPENROAD) flow/finish.tcl)
+# Engineering change on the routed database, func mode first, then shift
+eco: route
+	$(call run_stage,6_5_eco_func,$(BUILD)/6_5_eco_func.odb,$(BUILD)/6_4_route.odb flow/eco.tcl $(FLOW_COMMON) $(SDC_FUNC),ECO_MODE=func $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,6_5_eco_shift,$(BUILD)/6_5_eco_shift.odb,$(BUILD)/6_5_eco_func.odb flow/eco.tcl $(FLOW_COMMON) $(SDC_SHIFT),ECO_MODE=shift $(OPENROAD) flow/eco.tcl)
+
+finish: eco
+	$(call run_stage,6_5_finish,$(BUILD)/6_final.odb,$(BUILD)/6_5_eco_shift.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FUNC),$(OPENROAD) flow/finish.tcl)
 
 gds: finish
 	$(call run_stage,6_6_gds,$(BUILD)/6_final.gds,$(BUILD)/6_final.def flow/gds.py,$(PYTHON_EXE) flow/gds.py --def $(BUILD)/6_final.def --top $(DESIGN) \

@@ -431,8 +431,13 @@ Test
 
 The tile has full scan in 16 balanced chains on scan_in[15:0] and
 scan_out[15:0]. The chains are stitched by location after global placement by
-the project's own script, and scan_out is tied low in the RTL until then. The
-reset synchronizers stay out of the chains.
+the project's own script, and scan_out is tied low in the RTL until then. Once
+the clock tree is built, the same script orders the flops of the chains again
+by clock leaf: the leaves follow a serpentine of their centres, and each leaf's
+flops are stitched in a row. A shift between two flops on one leaf shares the
+whole clock path, so the 5% derates cancel on it and it needs no hold buffer;
+the chains keep their ports, count and balance. The reset synchronizers stay
+out of the chains.
 
 The clock gates are the kit's ICG cells in ``dit_clock_gate``, with scan_en as
 test enable. There is one gate per bank (its access enable) and one per enable
@@ -472,8 +477,11 @@ builder skips a net with one sink, so the gate is an ICGx8DC-class cell (or a
 gate and a clock buffer) placed beside the clock pin. This keeps the pin's slew
 within 60 ps at the typical corner (estimate). Every macro input needs 50 ps of
 hold at every corner (estimate), so the channel mouths keep room for hold
-buffers, and the bank-side registers can be clocked from the macro's gated leaf
-to reduce that need.
+buffers. To reduce that need, the flow clocks the macros early: after the tree
+is built, each macro gate takes its clock from the tree node about 120 ps
+(slow corner) ahead of the one the tree builder gave it. Both the macro inputs
+and the read data have over 500 ps of setup slack after the tree, so the early
+clock costs no setup.
 
 The withdrawn fakeram7_256x256 must not appear. The technology set-up leaves it
 out of the macro list, and synthesis fails if any instance of that shape

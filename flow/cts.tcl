@@ -124,6 +124,79 @@ delay_clock_pin $axi_mux B1 core_clk $axi_gap
 detailed_placement
 estimate_parasitics -placement
 
+# Clock the macros early by taking their gates' clocks from higher up the tree
+# Each SRAM input needs 50 ps of hold, while its inputs and its read data have over 500 ps of setup
+# slack after the tree, so an early macro clock saves hold buffers at no cost in setup. The tree
+# builder delays the macro gates to the registers' latency; the delay buffers in front of each gate
+# are bypassed up to the advance that the settings give.
+proc pin_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  dict for {clock times} $arrivals {
+    return [sta::time_sta_ui [dict get $times slow]]
+  }
+  error "cts: no clock arrives at $pin_name"
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc advance_macro_clock {gate advance} {
+  set clock_pin [$gate findITerm CLK]
+  set start [pin_arrival [$gate getName]/CLK]
+  set old_net [$clock_pin getNet]
+  set net $old_net
+  set target ""
+  while {[set driver [net_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set input_net [[$inst findITerm A] getNet]
+    if {[pin_arrival [$inst getName]/A] > $start - $advance} {
+      set net $input_net
+      continue
+    }
+    set target $input_net
+    break
+  }
+  if {$target eq "" || $target eq $old_net} {
+    puts "cts: [$gate getName] keeps its clock, no tap $advance ps earlier"
+    return
+  }
+  $clock_pin disconnect
+  $clock_pin connect $target
+
+  # Remove the delay buffers that now drive nothing
+  set removed 0
+  set net $old_net
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set inst [[net_driver $net] getInst]
+    set input_net [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input_net
+  }
+  estimate_parasitics -placement
+  puts [format "cts: %s clocked %.1f ps earlier at the slow corner, %d buffers removed" [$gate getName] \
+    [expr {$start - [pin_arrival [$gate getName]/CLK]}] $removed]
+}
+
+estimate_parasitics -placement
+dict for {name entry} $macro_gates {
+  advance_macro_clock [lindex $entry 0] $cts_macro_clock_advance_ps
+}
+
+# Reorder the scan chains against the tree
+set scan_step restitch
+source flow/scan.tcl
+estimate_parasitics -placement
+
 # Report the macro clocks against the registers
 proc report_clock_arrivals {title} {
   puts "cts: $title"
@@ -148,6 +221,23 @@ read_sdc constraints/$design_name.func.sdc
 estimate_parasitics -placement
 report_clock_arrivals "after the tree"
 report_clock_skew -digits 1
+# Count hold endpoints below the margin by kind: scan input, data input, macro input, other
+proc report_hold_profile {title margin} {
+  set counts {}
+  foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "INF" || $slack >= $margin} continue
+    set name [get_full_name $pin]
+    set kind [expr {[string match */SI $name] ? "scan" : [string match */D $name] ? "data" : [string match *u_macro/* $name] ? "macro" : "other"}]
+    dict incr counts $kind
+  }
+  set text {}
+  foreach kind {scan data macro other} {
+    lappend text "$kind [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]"
+  }
+  puts "cts: $title, endpoints under $margin ps of hold: [join $text {, }]"
+}
+report_hold_profile "before repair" $cts_hold_margin
 puts "cts: before repair, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 
 # Repair setup, then hold, at both corners

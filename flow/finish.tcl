@@ -2,7 +2,7 @@
 source flow/settings.tcl
 source flow/tech.tcl
 
-open_corner_checkpoint $build_dir/6_4_route.odb
+open_corner_checkpoint $build_dir/6_5_eco_shift.odb
 set block [ord::get_db_block]
 
 # Fill every row gap, with fill of each threshold flavour that the rows hold

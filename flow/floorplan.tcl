@@ -70,6 +70,20 @@ set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+puts "floorplan: the netlist sizes the die at [format %.3f $die_width] x [format %.3f $die_height] um"
+
+# Keep the frozen outline, which this netlist must still fill to the utilization
+if {[llength $floorplan_frozen_die_um]} {
+  lassign $floorplan_frozen_die_um die_width die_height
+  set core_width [expr {$die_width - 2 * $margin_x}]
+  set core_height [expr {$die_height - 2 * $margin_y}]
+  set tap_count [expr {int($core_height / $row_height) * (int($core_width / $floorplan_tap_distance_um) + 2)}]
+  set estimate [expr {($cell_area + $macro_area + $tap_count * $tap_area) / ($core_width * $core_height)}]
+  if {abs($estimate - $floorplan_utilization) > $floorplan_utilization_tolerance} {
+    error "floorplan: the frozen die [format %.3f $die_width] x [format %.3f $die_height] um gives about [format %.2f [expr {100 * $estimate}]]% utilization, not within [expr {100 * $floorplan_utilization_tolerance}] points of [expr {100 * $floorplan_utilization}]%"
+  }
+  puts "floorplan: frozen outline kept, about [format %.2f [expr {100 * $estimate}]]% utilization"
+}
 puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, core [format %.3f $core_width] x [format %.3f $core_height] um, about $tap_count taps"
 
 initialize_floorplan -site $site_name \

@@ -19,7 +19,7 @@ puts "grt: before repair, setup [format %.1f [sta::worst_slack -max]] ps, total 
 
 # Repair on the routed estimate, rerouting what moved
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 repair_timing -setup -setup_margin $grt_setup_margin -max_utilization $repair_max_utilization
 repair_hold $grt_hold_margin
 detailed_placement

@@ -18,6 +18,9 @@ set synth_sync_module dit_reset_sync
 set floorplan_utilization 0.52
 set floorplan_utilization_tolerance 0.01
 set floorplan_aspect_ratio 1.5
+# The outline that the frozen RTL gives at the utilization above (the specification's RTL freeze);
+# empty lets the netlist size the die
+set floorplan_frozen_die_um {255.690 170.370}
 set floorplan_core_margin_rows 4
 set floorplan_edge_strip_um 18.0
 set floorplan_channel_um 12.0
@@ -45,6 +48,7 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_swap_masters {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_band_um 5.4
+set scan_leaf_band_um 10.8
 
 # Power grid
 set pdn_rail_width_um 0.018
@@ -75,7 +79,8 @@ set core_clock_port clk
 set axi_clock_mux u_axi_clock_mux.u_mux
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set cts_setup_margin 20
-set cts_hold_margin 25
+set cts_hold_margin 10
+set cts_macro_clock_advance_ps 120
 
 # Timing repair
 set repair_max_utilization 75
@@ -87,11 +92,17 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 set grt_layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.25 M7 0.25}
 set grt_congestion_iterations 100
 set grt_setup_margin 10
-set grt_hold_margin 30
+set grt_hold_margin 20
+set grt_slew_margin 10
+set grt_cap_margin 10
 
 # Detailed route, with the thread count pinned
 set drt_thread_count 8
 set drt_end_iteration 40
+
+# Engineering change on the routed database
+set eco_hold_margin 3
+set eco_slew_margin 5
 
 # Finishing
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -25,10 +25,11 @@ done
 [ -f "$chains" ] || fail "missing chain table $chains"
 mkdir -p "$work"
 
-# Pick the netlist, writing it from the database unless one is given
+# Pick the netlist: the one given, else one written from the database given, else the final netlist,
+# else one written from the placed database
 if [ -n "${SCAN_NETLIST:-}" ]; then
     netlist=$SCAN_NETLIST
-elif [ -f "$build/6_final.v" ]; then
+elif [ -z "${SCAN_DB:-}" ] && [ -f "$build/6_final.v" ]; then
     netlist=$build/6_final.v
 else
     database=${SCAN_DB:-$build/5_place.odb}
