@@ -81,6 +81,8 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set cts_setup_margin 20
 set cts_hold_margin 10
 set cts_macro_clock_advance_ps 120
+# Shift-mode hold is repaired only here, so it keeps the margin that global route keeps for func
+set shift_hold_margin 30
 
 # Timing repair
 set repair_max_utilization 75
@@ -92,7 +94,7 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 set grt_layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.25 M7 0.25}
 set grt_congestion_iterations 100
 set grt_setup_margin 10
-set grt_hold_margin 20
+set grt_hold_margin 30
 set grt_slew_margin 10
 set grt_cap_margin 10
 

@@ -15,7 +15,7 @@ estimate_parasitics -placement
 puts "shift: before repair, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 
 # Repair hold on the chains at both corners
-repair_hold $cts_hold_margin
+repair_hold $shift_hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

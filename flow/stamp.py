@@ -7,8 +7,8 @@ import sys
 
 # An input given as settings:PATH counts only the settings that the stage's scripts read:
 # each top-level 'set NAME' line of PATH whose NAME appears as $NAME or $::NAME in another
-# input ending in .tcl, and every other line of PATH. A setting that only a later stage reads
-# then does not rerun this one.
+# input ending in .tcl, and every other line of PATH but comments and blank lines. A setting that
+# only a later stage reads then does not rerun this one.
 SETTINGS = "settings:"
 SET_LINE = re.compile(r"^set\s+(\w+)\s")
 REFERENCE = re.compile(r"\$\{?(?:::)?(\w+)")
@@ -27,6 +27,8 @@ def settings_content(path, names):
     kept = []
     with open(path, encoding="utf-8") as handle:
         for line in handle:
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
             match = SET_LINE.match(line)
             if match is None or match.group(1) in names:
                 kept.append(line)
