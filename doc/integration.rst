@@ -171,8 +171,9 @@ Keep-out
 The tile reserves a 20 x 20 um area for the die's thermal and process monitor.
 Its lower-left corner is at 30% of the tile width from the west edge and 10 um
 above the south edge. The tile places no cells there and has no wires on M1 to
-M5 there, power included. Tile wires on M6 and above may cross it. The exact
-coordinates follow from the outline, which is to be fixed at RTL freeze.
+M5 there, power included. Tile wires on M6 and above may cross it. With the
+outline fixed at RTL freeze (255.690 x 170.370 um), the keep-out runs from
+(76.707, 10.0) to (96.707, 30.0) um in the tile's coordinates.
 
 Scan
 ----

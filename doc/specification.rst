@@ -8,7 +8,9 @@ Dhahran-DIT (``dit_tile``) is the pairwise dot-interaction tile of the
 recommendation training accelerator. Each compute die carries 64 of them. The
 tile is built flat as one level on ASAP7 for 900 MHz at the SS corner (0.63 V,
 100 C). It is planned at about 50,000 placed instances and holds nine SRAM
-macros.
+macros. Being flat, it has no partitions inside it, so timing is signed off on
+the one flat netlist and flat timing across a hierarchy of blocks does not
+apply to it.
 
 A sample is 32 feature vectors of 128 BF16 elements (65,536 bits), and feature
 0 is the dense output of the bottom MLP. The tile stores four samples at a
@@ -494,8 +496,11 @@ Floorplan
 ---------
 
 The outline is a rectangle, 1.5:1 with the long side east-west, at 52%
-starting utilization (cells, taps and macros over the core). It is to be fixed
-at RTL freeze.
+starting utilization (cells, taps and macros over the core). It was fixed at
+RTL freeze (section RTL freeze): the die is 255.690 x 170.370 um
+(43,562 um2), the core inside a margin of four rows 253.530 x 168.210 um
+(42,646 um2), and the floorplan script keeps this outline and stops if a
+netlist no longer fills it to 52% within one point.
 
 .. list-table:: Planning sizes
    :header-rows: 1
@@ -629,14 +634,25 @@ Vt mix
 LVT is the base threshold and is not restricted. SLVT cells are at most 28% of
 the instances.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 8d34852, built with PE_ROWS = 3: a 3 x 2 array,
+6 PEs. Synthesis gives 53,929 cells (53,920 standard cells and 9 macros,
+9,182 um2 of standard cells); placement gives 64,232 instances (57,349
+cells, 6,874 taps, 9 macros). At 52% starting utilization and 1.5:1 this RTL
+gives a die of 255.690 x 170.370 um, 43,562 um2, which the floorplan script
+now fixes. After freeze, an RTL change needs a reason from a report, a review
+finding or a failing test, and the outline holds as long as the netlist still
+fills it to 52% within one point.
+
 Open points
 -----------
 
-- The outline is to be fixed at RTL freeze, when it joins the sign-off limits.
-- The cell area (8,300 um2) and the instance count (50,000) are planning
-  estimates. The tile has not yet been synthesized whole at three PE rows, so
-  its 54,400 cells are an estimate from the array synthesized alone. That is
-  still above the planned 50,000 instances.
+- The outline is fixed but not yet part of the locked sign-off limits.
+- The cell area (8,300 um2 planned, 9,182 um2 synthesized) and the instance
+  count (50,000 planned, 64,232 placed with taps) exceed the planning
+  estimates.
 - Every figure that rests on the single typical view of the SRAMs (macro
   access, the read cycle, macro clock slew and hold, the macro IR drop) is an
   estimate, and sign-off cannot make it more than that.
