@@ -44,9 +44,22 @@ proc measure {mode} {
 }
 
 lassign [measure $mode] setup hold slews caps
+# Extraction rewrites the wires' encoding in the database, so an unchanged database is passed on as the
+# input file itself: written after extraction, route-3's lost its 3 nm jogs and broke DRC, LVS and routing.
 if {$hold >= $eco_hold_margin && !$slews && !$caps} {
   puts "eco: $mode mode, nothing to repair"
-  write_db $build_dir/$output.odb
+  file copy -force $build_dir/$input.odb $build_dir/$output.odb
+  exit
+}
+
+# The repair below is off until it is proven: tried on route-2's database, the incremental detailed
+# route rerouted the whole tile and reported broken connectivity on 8,137 nets. The misses are then
+# only reported, and the database passes unchanged.
+if {!$eco_repair} {
+  puts "eco: $mode mode, misses left unrepaired (eco_repair is 0)"
+  report_checks -path_delay min -group_path_count 5 -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+  file copy -force $build_dir/$input.odb $build_dir/$output.odb
   exit
 }
 

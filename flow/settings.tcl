@@ -81,8 +81,9 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set cts_setup_margin 20
 set cts_hold_margin 10
 set cts_macro_clock_advance_ps 120
-# Shift-mode hold is repaired only here, so it keeps the margin that global route keeps for func
-set shift_hold_margin 30
+# Shift-mode hold is repaired only here, so it keeps the margin that global route keeps for func;
+# at 30 ps it took 18,472 buffers, nearly one for every scan input
+set shift_hold_margin 15
 
 # Timing repair
 set repair_max_utilization 75
@@ -94,7 +95,7 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 set grt_layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.25 M7 0.25}
 set grt_congestion_iterations 100
 set grt_setup_margin 10
-set grt_hold_margin 30
+set grt_hold_margin 15
 set grt_slew_margin 10
 set grt_cap_margin 10
 
@@ -103,6 +104,7 @@ set drt_thread_count 8
 set drt_end_iteration 40
 
 # Engineering change on the routed database
+set eco_repair 0
 set eco_hold_margin 3
 set eco_slew_margin 5
 
