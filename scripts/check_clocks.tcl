@@ -30,12 +30,13 @@ proc fault {message} {
   incr ::faults
 }
 
-# Utilization of the core
+# Utilization of the core: cells, taps and macros, fill left out
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isFiller]} continue
   set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $placed_area / (double([$core dx]) * [$core dy])}]
