@@ -80,7 +80,13 @@ with seeds 3 and 6. A row is closed when its covering run passes.
      - An ICGx8DC-class gate (or a gate and a clock buffer) beside each clock
        pin, its delay balanced into the tree, and room for hold buffers at the
        channel mouths.
-     - clock slew and hold of the first routed run (not yet run)
+     - route-3 (three rows, extracted): clock-pin slew at TT at most
+       27.2 ps against 60 in both modes, the macros included; hold met at
+       every corner in both modes (worst +0.3 ps, a scan input), with the
+       macro gates clocked 92 to 142 ps early at SS, which left 169 macro
+       inputs under 10 ps of hold before repair against 1,368 under 25 ps
+       with the tree builder's timing. Estimate: the SRAMs have only a
+       typical view.
    * - R7
      - The kit's model of fakeram_256x128 ORs each write into the old word.
        Bits written as 0 into a fresh memory stay unknown, and when sample 4

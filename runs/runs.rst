@@ -3,7 +3,8 @@ Runs
 
 Every run that decided something, in order. Slack is at the slow corner
 (SS, 0.63 V, 100 C) in the func mode. A figure that rests on the SRAMs'
-single typical view is an estimate.
+single typical view is an estimate. runs/signoff.csv is generated: the
+sign-off tool writes it with ``signoff run --record`` (last from route-3).
 
 .. list-table::
    :header-rows: 1
@@ -80,3 +81,12 @@ single typical view is an estimate.
      - 0
      - 0 (52,342 stock markers)
      - 16,065 cells, 12,792 macros, core 44,986
+   * - :doc:`route-3`
+     - fd90201 (RTL of 8d34852, three PE rows)
+     - GDS and full sign-off
+     - +9.6 (extracted)
+     - 0
+     - +0.3 (func, SS)
+     - 0
+     - 0 (46,936 stock markers, 94 of 468 windows)
+     - 12,258 cells, 12,792 macros, core 42,646
