@@ -446,13 +446,12 @@ module dit_operand_steer #(
     .gated_clk   (matrix_lane_clk)
   );
 
-  always_comb begin
-    for (int r = 0; r < PE_ROWS; r++) begin
-      matrix_column[r] = '0;
-      for (int c = 0; c < 4; c++) begin
-        matrix_column[r] = matrix_column[r] | ({16{step3_gmat_select[c]}} & matrix_row[r][c]);
-      end
-    end
+  // Write each row out as one AND-OR, because Icarus rejects a loop index into this packed array.
+  for (genvar r = 0; r < PE_ROWS; r++) begin : g_matrix_column
+    assign matrix_column[r] = ({16{step3_gmat_select[0]}} & matrix_row[r][0])
+                            | ({16{step3_gmat_select[1]}} & matrix_row[r][1])
+                            | ({16{step3_gmat_select[2]}} & matrix_row[r][2])
+                            | ({16{step3_gmat_select[3]}} & matrix_row[r][3]);
   end
 
   always_ff @(posedge matrix_lane_clk) begin
