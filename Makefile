@@ -78,12 +78,14 @@ route: cts
 	$(call run_stage,6_4_route,$(BUILD)/6_4_route.odb,$(BUILD)/6_3_grt.odb flow/route.tcl $(FLOW_COMMON),$(OPENROAD) flow/route.tcl)
 
 # Engineering change on the routed database, func mode first, then shift
+# Each mode extracts, repairs and checks in sessions of its own (flow/eco.tcl).
+eco_steps = (for step in extract repair check; do ECO_MODE=$(1) ECO_STEP=$$step $(OPENROAD) flow/eco.tcl || exit 1; done)
 eco: route
-	$(call run_stage,6_5_eco_func,$(BUILD)/6_5_eco_func.odb,$(BUILD)/6_4_route.odb flow/eco.tcl $(FLOW_COMMON) $(SDC_FUNC),ECO_MODE=func $(OPENROAD) flow/eco.tcl)
-	$(call run_stage,6_5_eco_shift,$(BUILD)/6_5_eco_shift.odb,$(BUILD)/6_5_eco_func.odb flow/eco.tcl $(FLOW_COMMON) $(SDC_SHIFT),ECO_MODE=shift $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,6_5_eco_func,$(BUILD)/6_5_eco_func.odb,$(BUILD)/6_4_route.odb flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FUNC),$(call eco_steps,func))
+	$(call run_stage,6_5_eco_shift,$(BUILD)/6_5_eco_shift.odb,$(BUILD)/6_5_eco_func.odb flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_SHIFT),$(call eco_steps,shift))
 
 finish: eco
-	$(call run_stage,6_5_finish,$(BUILD)/6_final.odb,$(BUILD)/6_5_eco_shift.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FUNC),$(OPENROAD) flow/finish.tcl)
+	$(call run_stage,6_5_finish,$(BUILD)/6_final.odb,$(BUILD)/6_5_eco_shift.odb flow/finish.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FUNC),$(OPENROAD) flow/finish.tcl)
 
 gds: finish
 	$(call run_stage,6_6_gds,$(BUILD)/6_final.gds,$(BUILD)/6_final.def flow/gds.py,$(PYTHON_EXE) flow/gds.py --def $(BUILD)/6_final.def --top $(DESIGN) \
@@ -198,8 +200,17 @@ CHECK_FINAL_DB = $(firstword $(wildcard $(BUILD)/6_final.odb) $(BUILD)/5_place.o
 CHECK_CLOCK_STAGE = $(if $(wildcard $(BUILD)/6_final.odb),routed,placed)
 CHECK_BROKEN_CHAIN := 5
 
-.PHONY: own-checks scan-shift-sim four-state-sim check-vt-mix check-clocks
+# The floorplan check reads the chain list and the synchronizer list of the build it judges
+CHECK_FLOORPLAN = FLOW_BUILD_DIR=$(BUILD) CHECK_STAGE=$(CHECK_CLOCK_STAGE) $(OPENROAD) scripts/check_floorplan.tcl
+
+OWN_CHECKS := scan-shift-sim check-scan-shift-sim-fails four-state-sim check-four-state-sim-fails \
+  equiv-freeze check-equiv-freeze-fails check-vt-mix check-vt-mix-fails check-clocks check-clocks-fails \
+  check-clock-gating check-clock-gating-fails check-chain-open-fails check-chain-balance-fails \
+  check-floorplan check-floorplan-fails check-scan-mux check-scan-mux-fails
+
+.PHONY: own-checks scan-shift-sim four-state-sim check-vt-mix check-clocks check-clock-gating
 .PHONY: check-scan-shift-sim-fails check-four-state-sim-fails check-vt-mix-fails check-clocks-fails
+.PHONY: check-clock-gating-fails check-chain-open-fails check-chain-balance-fails equiv-freeze check-equiv-freeze-fails check-scan-mux check-scan-mux-fails
 
 scan-shift-sim:
 	SCAN_DB=$(CHECK_FINAL_DB) bash scripts/scan_shift_sim.sh
@@ -241,6 +252,44 @@ check-four-state-sim-fails:
 	  { cat $(CHECKS)/four_state_bad/run.log; echo "check-four-state-sim-fails: FAILED, s_axi_bvalid was not reported"; exit 1; }
 	@echo "check-four-state-sim-fails: passed, the unknown s_axi_bvalid was caught"
 
+equiv-freeze:
+	bash scripts/equiv_freeze.sh
+
+# The proof must reject a copy whose gradient matrix select takes sub-row 2 for sub-row 3
+check-equiv-freeze-fails:
+	@rm -rf $(CHECKS)/equiv_bad && mkdir -p $(CHECKS)/equiv_bad
+	@cp -r rtl $(CHECKS)/equiv_bad/rtl
+	@sed -i 's/({16{step3_gmat_select\[3\]}} & matrix_row\[r\]\[3\])/({16{step3_gmat_select[3]}} \& matrix_row[r][2])/' \
+	  $(CHECKS)/equiv_bad/rtl/dit_operand_steer.sv
+	@if cmp -s rtl/dit_operand_steer.sv $(CHECKS)/equiv_bad/rtl/dit_operand_steer.sv; then \
+	  echo "check-equiv-freeze-fails: FAILED, the select of sub-row 3 was not found"; exit 1; \
+	fi
+	@if EQUIV_RTL=$(CHECKS)/equiv_bad/rtl EQUIV_WORK=$(CHECKS)/equiv_bad bash scripts/equiv_freeze.sh > $(CHECKS)/equiv_bad/run.log 2>&1; then \
+	  cat $(CHECKS)/equiv_bad/run.log; echo "check-equiv-freeze-fails: FAILED, the changed select was proven equal"; exit 1; \
+	fi
+	@grep "equiv_freeze: FAIL" $(CHECKS)/equiv_bad/run.log
+	@echo "check-equiv-freeze-fails: passed, the changed select was caught"
+
+# The shift mode drops the hold check at the AXI read-data D pins, which holds while SE at 1 selects SI
+SCAN_MUX_LIBS = $(foreach vt,LVT SLVT,$(foreach corner,SS TT FF,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+check-scan-mux:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/check_scan_mux.py $(SCAN_MUX_LIBS) > $(CHECKS)/scan_mux.log 2>&1; \
+	  status=$$?; tail -n 1 $(CHECKS)/scan_mux.log; test $$status -eq 0
+
+# The check must reject a scan flop whose next state keeps D with SE at 1
+check-scan-mux-fails:
+	@mkdir -p $(CHECKS)/scan_mux
+	@sed 's/next_state : "(!D \* !SE) + (!D \* !SI) + (SE \* !SI)"/next_state : "(!D * !SE) + (!D * !SI)"/' \
+	  $(word 1,$(SCAN_MUX_LIBS)) > $(CHECKS)/scan_mux/bad_seq.lib
+	@if python3 scripts/check_scan_mux.py $(CHECKS)/scan_mux/bad_seq.lib > $(CHECKS)/scan_mux/check.log 2>&1; then \
+	  cat $(CHECKS)/scan_mux/check.log; echo "check-scan-mux-fails: FAILED, the changed function passed"; exit 1; \
+	fi
+	@grep "check_scan_mux: FAIL" $(CHECKS)/scan_mux/check.log
+	@rm -f $(CHECKS)/scan_mux/bad_seq.lib
+	@echo "check-scan-mux-fails: passed, the flop that keeps D was caught"
+
 check-vt-mix:
 	CHECK_DB=$(CHECK_FINAL_DB) $(OPENROAD) scripts/check_vt_mix.tcl > $(CHECKS)/vt_mix.log 2>&1; \
 	  status=$$?; grep "check_vt_mix" $(CHECKS)/vt_mix.log; test $$status -eq 0
@@ -265,8 +314,8 @@ check-clocks:
 	    > $(CHECKS)/clocks_$$mode.log 2>&1; \
 	  status=$$?; grep "^check_clocks" $(CHECKS)/clocks_$$mode.log; test $$status -eq 0 || exit 1; \
 	done
-	CHECK_STAGE=$(CHECK_CLOCK_STAGE) CHECK_DB=$(CHECK_FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl > $(CHECKS)/clocks_floorplan.log 2>&1; \
-	  status=$$?; grep -E "check_floorplan: (FAIL|keepout|pin_|routing|signal|routed|[0-9]+ passed)" $(CHECKS)/clocks_floorplan.log; test $$status -eq 0
+	CHECK_DB=$(CHECK_FINAL_DB) $(CHECK_FLOORPLAN) > $(CHECKS)/clocks_floorplan.log 2>&1; \
+	  status=$$?; grep -E "check_floorplan: (FAIL|keepout|pin_|routing|signal|routed|chain|[0-9]+ passed)" $(CHECKS)/clocks_floorplan.log; test $$status -eq 0
 
 # The check must reject a clock-path transition limit of 10 ps
 check-clocks-fails:
@@ -281,13 +330,64 @@ check-clocks-fails:
 	@grep "clock-tree pins" $(CHECKS)/clocks_lowered/check.log
 	@echo "check-clocks-fails: passed, the lowered limit was caught"
 
+check-clock-gating:
+	@mkdir -p $(CHECKS)
+	CHECK_DB=$(CHECK_FINAL_DB) $(OPENROAD) scripts/check_clock_gating.tcl > $(CHECKS)/clock_gating.log 2>&1; \
+	  status=$$?; grep "^check_clock_gating" $(CHECKS)/clock_gating.log; test $$status -eq 0
+
+# The check must reject a copy whose first feature bank takes the clock from in front of its gate
+check-clock-gating-fails:
+	@rm -rf $(CHECKS)/clock_gating && mkdir -p $(CHECKS)/clock_gating
+	CHECK_DB=$(CHECK_FINAL_DB) CHECK_OUTPUT=$(CHECKS)/clock_gating/bypassed.odb $(OPENROAD) scripts/damage_clock_gating.tcl \
+	  > $(CHECKS)/clock_gating/damage.log 2>&1 || { cat $(CHECKS)/clock_gating/damage.log; exit 1; }
+	@grep "damage_clock_gating" $(CHECKS)/clock_gating/damage.log
+	@if CHECK_DB=$(CHECKS)/clock_gating/bypassed.odb $(OPENROAD) scripts/check_clock_gating.tcl > $(CHECKS)/clock_gating/check.log 2>&1; then \
+	  cat $(CHECKS)/clock_gating/check.log; echo "check-clock-gating-fails: FAILED, the bypassed gate passed"; exit 1; \
+	fi
+	@grep -E "check_clock_gating: (FAIL|[0-9]+ passed)" $(CHECKS)/clock_gating/check.log
+	@grep -q -E "check_clock_gating: gated_sinks +FAIL \(1\)" $(CHECKS)/clock_gating/check.log && \
+	  grep -q "check_clock_gating: 7 passed, 1 failed" $(CHECKS)/clock_gating/check.log || \
+	  { cat $(CHECKS)/clock_gating/check.log; echo "check-clock-gating-fails: FAILED, not exactly the bypassed macro failed"; exit 1; }
+	@rm -f $(CHECKS)/clock_gating/bypassed.odb
+	@echo "check-clock-gating-fails: passed, the bypassed gate was caught"
+
+# The chain tracer must reject a copy with chain $(CHECK_BROKEN_CHAIN) opened at its middle flop
+check-chain-open-fails:
+	@rm -rf $(CHECKS)/chain_open && mkdir -p $(CHECKS)/chain_open
+	CHECK_DAMAGE=open CHECK_CHAIN=$(CHECK_BROKEN_CHAIN) CHECK_DB=$(CHECK_FINAL_DB) CHECK_OUTPUT=$(CHECKS)/chain_open/opened.odb \
+	  $(OPENROAD) scripts/damage_scan_chains.tcl > $(CHECKS)/chain_open/damage.log 2>&1 || { cat $(CHECKS)/chain_open/damage.log; exit 1; }
+	@grep "damage_scan_chains" $(CHECKS)/chain_open/damage.log
+	@if CHECK_DB=$(CHECKS)/chain_open/opened.odb $(CHECK_FLOORPLAN) > $(CHECKS)/chain_open/check.log 2>&1; then \
+	  cat $(CHECKS)/chain_open/check.log; echo "check-chain-open-fails: FAILED, the opened chain passed"; exit 1; \
+	fi
+	@grep -E "check_floorplan: (FAIL|chain lengths|[0-9]+ passed)" $(CHECKS)/chain_open/check.log
+	@test "$$(grep -c "check_floorplan: FAIL chain_tail:" $(CHECKS)/chain_open/check.log)" -eq 1 && \
+	  grep -q "check_floorplan: FAIL chain_tail: chain $(CHECK_BROKEN_CHAIN) " $(CHECKS)/chain_open/check.log || \
+	  { echo "check-chain-open-fails: FAILED, not exactly chain $(CHECK_BROKEN_CHAIN) was found open"; exit 1; }
+	@rm -f $(CHECKS)/chain_open/opened.odb
+	@echo "check-chain-open-fails: passed, chain $(CHECK_BROKEN_CHAIN) alone was found open"
+
+# The chain tracer must reject a copy with one flop moved from the last chain to chain 0
+check-chain-balance-fails:
+	@rm -rf $(CHECKS)/chain_balance && mkdir -p $(CHECKS)/chain_balance
+	CHECK_DAMAGE=unbalanced CHECK_DB=$(CHECK_FINAL_DB) CHECK_OUTPUT=$(CHECKS)/chain_balance/unbalanced.odb \
+	  $(OPENROAD) scripts/damage_scan_chains.tcl > $(CHECKS)/chain_balance/damage.log 2>&1 || { cat $(CHECKS)/chain_balance/damage.log; exit 1; }
+	@grep "damage_scan_chains" $(CHECKS)/chain_balance/damage.log
+	@if CHECK_DB=$(CHECKS)/chain_balance/unbalanced.odb $(CHECK_FLOORPLAN) > $(CHECKS)/chain_balance/check.log 2>&1; then \
+	  cat $(CHECKS)/chain_balance/check.log; echo "check-chain-balance-fails: FAILED, the unbalanced chains passed"; exit 1; \
+	fi
+	@grep -E "check_floorplan: (FAIL|chain lengths|[0-9]+ passed)" $(CHECKS)/chain_balance/check.log
+	@grep -q -E "check_floorplan: chain_balance +FAIL" $(CHECKS)/chain_balance/check.log && \
+	  test "$$(grep -c -E "check_floorplan: chain_(tail|coverage|fork) +pass" $(CHECKS)/chain_balance/check.log)" -eq 3 || \
+	  { echo "check-chain-balance-fails: FAILED, the chains were not rejected for balance alone"; exit 1; }
+	@rm -f $(CHECKS)/chain_balance/unbalanced.odb
+	@echo "check-chain-balance-fails: passed, the unbalanced chains were caught"
+
+# Every check runs even when an earlier one fails, and the failed ones are listed at the end
 own-checks:
-	$(MAKE) --no-print-directory scan-shift-sim
-	$(MAKE) --no-print-directory check-scan-shift-sim-fails
-	$(MAKE) --no-print-directory four-state-sim
-	$(MAKE) --no-print-directory check-four-state-sim-fails
-	$(MAKE) --no-print-directory check-vt-mix
-	$(MAKE) --no-print-directory check-vt-mix-fails
-	$(MAKE) --no-print-directory check-clocks
-	$(MAKE) --no-print-directory check-clocks-fails
-	@echo "own-checks: passed"
+	@failed=""; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAILED:$$failed"; exit 1; fi; \
+	echo "own-checks: passed"

@@ -15,6 +15,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Drop the hold check at the D pins of the AXI read-data registers
+# With scan_en at 1 every scan flop loads SI (SDFH next state !SI, checked by make check-scan-mux), so
+# D is never captured in shift. Here alone the check would bite: the test clock mux puts the AXI
+# branch about 100 ps behind the core registers that these registers read.
+set_false_path -hold -to [get_pins {s_axi_rdata*_reg/D}]
+
 # Boundary drive, load and derates
 source $constraints_dir/dit_tile.boundary.sdc
 

@@ -1,67 +1,100 @@
-# Dhahran-DIT engineering change on the routed database, one mode a run
-# Times the routed tile on extracted parasitics in one mode, and repairs what is left (hold, slew,
-# capacitance) with new and resized cells only: the cells already placed stay where they are, and only
-# the nets whose pins change are routed again. With nothing to repair, the database passes unchanged.
-# Each mode has a session of its own, since a second SDC read into a session adds to the first.
+# Dhahran-DIT engineering change on the routed database
+# One mode a stage and three sessions a mode (ECO_STEP): extract, repair, check. Extraction re-encodes
+# the wires in memory, and a database written after it loses its 3 nm jogs (route-3), so no session
+# that extracts ever writes the database. The repair reads the extracted parasitics as SPEF instead.
 source flow/settings.tcl
 source flow/tech.tcl
+source flow/extract.tcl
 
 set mode $::env(ECO_MODE)
+set step $::env(ECO_STEP)
 set input [dict get {func 6_4_route shift 6_5_eco_func} $mode]
 set output 6_5_eco_$mode
-# A larger margin from the environment exercises the repair on a clean database
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set eco_hold_margin $::env(ECO_HOLD_MARGIN)
 }
-open_corner_checkpoint $build_dir/$input.odb
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-set block [ord::get_db_block]
-
-# Extract, and load the parasitics at each corner
-proc load_extracted {name} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build_dir/$name.spef
-  foreach corner [dict keys $::timing_corners] {
-    read_spef -corner $corner $::build_dir/$name.spef
-  }
-}
-define_process_corner -ext_model_index 0 extracted
-load_extracted $output.before
-
-# Measure one mode: worst hold and the count of slew and capacitance misses at each corner
 set ::clock_tree_built 1
+
+# Measure one mode: setup, hold and the slew and capacitance misses over every corner
 proc measure {mode} {
   read_sdc constraints/$::design_name.$mode.sdc
   if {$mode eq "shift"} {
     unset_case_analysis [get_ports $::scan_enable_port]
   }
-  set hold [sta::worst_slack -min]
   set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
   puts [format "eco: %s mode, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" $mode $setup $hold $slews $caps]
   return [list $setup $hold $slews $caps]
 }
 
-lassign [measure $mode] setup hold slews caps
-# Extraction rewrites the wires' encoding in the database, so an unchanged database is passed on as the
-# input file itself: written after extraction, route-3's lost its 3 nm jogs and broke DRC, LVS and routing.
-if {$hold >= $eco_hold_margin && !$slews && !$caps} {
-  puts "eco: $mode mode, nothing to repair"
-  file copy -force $build_dir/$input.odb $build_dir/$output.odb
+# Extract the input and write its parasitics
+if {$step eq "extract"} {
+  read_db $build_dir/$input.odb
+  extract_tile $build_dir/$output.before.spef
   exit
 }
 
-# The repair below is off until it is proven: tried on route-2's database, the incremental detailed
-# route rerouted the whole tile and reported broken connectivity on 8,137 nets. The misses are then
-# only reported, and the database passes unchanged.
-if {!$eco_repair} {
-  puts "eco: $mode mode, misses left unrepaired (eco_repair is 0)"
-  report_checks -path_delay min -group_path_count 5 -digits 1
-  report_check_types -max_slew -max_capacitance -violators
+# Check the output: every net with two pins or more has wires, and the router left no violation
+if {$step eq "check"} {
+  open_corner_checkpoint $build_dir/$output.odb
+  set unrouted {}
+  set checked 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} {
+      continue
+    }
+    incr checked
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  puts "eco: $mode mode, $checked nets checked, [llength $unrouted] without wires"
+  if {$checked == 0 || [llength $unrouted]} {
+    puts "eco: FAIL nets without wires: [lrange $unrouted 0 19]"
+    exit 1
+  }
+  if {[file exists $build_dir/$output.drc.rpt]} {
+    set channel [open $build_dir/$output.drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    puts "eco: $mode mode, $violations router violations"
+    if {$violations} {
+      puts "eco: FAIL the detailed route left $violations violations, see $build_dir/$output.drc.rpt"
+      exit 1
+    }
+  }
+
+  # Time the output on its own extraction
+  extract_tile $build_dir/$output.after.spef
+  foreach corner [dict keys $timing_corners] {
+    read_spef -corner $corner $build_dir/$output.after.spef
+  }
+  measure $mode
+  exit
+}
+
+# Repair on the extracted parasitics
+file delete -force $build_dir/$output.drc.rpt
+open_corner_checkpoint $build_dir/$input.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set block [ord::get_db_block]
+foreach corner [dict keys $timing_corners] {
+  read_spef -corner $corner $build_dir/$output.before.spef
+}
+lassign [measure $mode] setup hold slews caps
+
+# Pass a database without misses on as the input file itself
+# The repair below reroutes in place, and on route-3's and route-4's databases its detailed route
+# left 179 and 6 violations around rerouted scan-enable nets, so it runs only for a real miss.
+if {$hold >= 0 && !$slews && !$caps} {
+  puts "eco: $mode mode, no miss to repair"
   file copy -force $build_dir/$input.odb $build_dir/$output.odb
   exit
 }
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay min -group_path_count 5 -digits 1
 
 # Lock every placed cell, so that legalization moves only the new ones
 set before {}
@@ -72,7 +105,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair on the extracted parasitics
+# Resize and buffer for slew and capacitance, then add hold delay
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 set delay_cells [get_lib_cells [lmap cell $hold_delay_cells {string cat */ $cell}]]
@@ -87,7 +120,7 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Reroute every net on a new or resized cell
+# Collect the nets on new, resized or moved cells
 set changed_nets {}
 set added 0
 set resized 0
@@ -108,20 +141,96 @@ foreach inst [$block getInsts] {
   }
 }
 set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
+
+# Widen the set to every signal net on the cells that the changed nets touch, and on the cells
+# beside a new or resized one. Route-3's first try kept those wires, and the router then left 179
+# shorts and spacing faults at the pins of the pair select cells in the bank channel.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round($eco_reroute_reach_um * $dbu)}]
+set windows {}
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    set box [$inst getBBox]
+    lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+}
 dict for {name net} $changed_nets {
+  foreach iterm [$net getITerms] {
+    dict set touched [[$iterm getInst] getName] 1
+  }
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      dict set touched [$inst getName] 1
+      break
+    }
+  }
+}
+set rerouted $changed_nets
+foreach name [dict keys $touched] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set clocked 0
+    foreach pin [$net getITerms] {
+      if {[[$pin getMTerm] getSigType] eq "CLOCK"} {
+        set clocked 1
+        break
+      }
+    }
+    if {!$clocked} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+puts "eco: $added cells added, $resized resized, $removed removed, [dict size $changed_nets] nets changed, [dict size $rerouted] nets to route again"
+
+# Route only those nets again, on guides from the incremental global route
+dict for {name net} $rerouted {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $added cells added, $resized resized, $removed removed, [dict size $changed_nets] nets to route again"
 global_route -end_incremental
 set_thread_count $drt_thread_count
-detailed_route -droute_end_iter $drt_end_iteration -output_drc $build_dir/$output.drc.rpt -verbose 1
+
+# Route again where a pin lost its access point to a new neighbour's wires
+# The router stops with DRT-1231 on such a pin (route-3, an untouched register's SE pin). Removing
+# the wires of that pin's net lets the router choose the access point afresh.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -droute_end_iter $drt_end_iteration -output_drc $build_dir/$output.drc.rpt -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$attempt >= $eco_route_attempts || ![llength $pins]} {
+    puts "eco: FAIL detailed routing stopped: $message"
+    exit 1
+  }
+  foreach {match pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 $slash-1]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin $slash+1 end]]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+      puts "eco: FAIL no net on pin $pin"
+      exit 1
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: route attempt $attempt stopped at $pin, its net [[$iterm getNet] getName] is routed again"
+  }
+}
 puts "eco: [detailed_route_num_drvs] violations after detailed routing"
 set_thread_count $thread_count
-
-# Time the result
-load_extracted $output.after
-measure $mode
 write_db $build_dir/$output.odb

@@ -1,6 +1,7 @@
 # Dhahran-DIT finishing
 source flow/settings.tcl
 source flow/tech.tcl
+source flow/extract.tcl
 
 open_corner_checkpoint $build_dir/6_5_eco_shift.odb
 set block [ord::get_db_block]
@@ -51,9 +52,7 @@ set used [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $ar
 puts [format "finish: %d cells of %.1f um2, utilization %.2f%% of %.1f um2" $cell_count [dict get $areas cells] [expr {100 * $used / $core_area}] $core_area]
 
 # Time the func mode on extracted parasitics, as sign-off does
-define_process_corner -ext_model_index 0 extracted
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
+extract_tile $build_dir/6_final.spef
 foreach corner [dict keys $timing_corners] {
   read_spef -corner $corner $build_dir/6_final.spef
 }

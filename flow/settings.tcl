@@ -96,7 +96,9 @@ set grt_layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.25 M7 0.25}
 set grt_congestion_iterations 100
 set grt_setup_margin 10
 set grt_hold_margin 15
-set grt_slew_margin 10
+# The estimate has no coupling: on route-3, read-data nets that run side by side on M6 extracted at up to
+# 1.5 times the estimated slew, so the repair keeps a third of the limit in reserve
+set grt_slew_margin 35
 set grt_cap_margin 10
 
 # Detailed route, with the thread count pinned
@@ -104,8 +106,9 @@ set drt_thread_count 8
 set drt_end_iteration 40
 
 # Engineering change on the routed database
-set eco_repair 0
 set eco_hold_margin 3
+set eco_route_attempts 3
+set eco_reroute_reach_um 2.0
 set eco_slew_margin 5
 
 # Finishing

@@ -1,6 +1,7 @@
 # Clock tree check by mode
 source flow/settings.tcl
 source flow/tech.tcl
+source flow/extract.tcl
 
 set mode $::env(CHECK_MODE)
 set database $::env(CHECK_DB)
@@ -57,9 +58,7 @@ if {$stage eq "routed"} {
     puts "check_clocks: FAIL the routed stage needs signal wires, and $database has none"
     exit 1
   }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $work/$design_name.spef
+  extract_tile $work/$design_name.spef
   foreach corner $corners {
     read_spef -corner $corner $work/$design_name.spef
   }

@@ -293,28 +293,53 @@ foreach inst [$block getInsts] {
 }
 expect taps {[llength $untapped] == 0} "[llength $untapped] cells beyond $floorplan_tap_rule_um um of a tap: [lrange $untapped 0 4]"
 
-# Scan chains, traced through buffers from scan_in to scan_out
-proc sink_pins {net} {
+# Scan chains, traced from scan_in to scan_out through repeaters
+# Any cell with one signal input and one signal output (BUF*, HB*, INV*) is followed, because
+# the flow puts port, hold and repair buffers on the shift paths after the chains are stitched.
+set repeater_masters [dict create]
+proc is_repeater {master} {
+  set name [$master getName]
+  if {![dict exists $::repeater_masters $name]} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      switch [$mterm getIoType] {
+        INPUT { incr inputs }
+        OUTPUT { incr outputs }
+      }
+    }
+    dict set ::repeater_masters $name [expr {![$master isBlock] && $inputs == 1 && $outputs == 1}]
+  }
+  return [dict get $::repeater_masters $name]
+}
+
+# List the scan inputs and scan_out ports that a net reaches through repeaters
+# A flop output also drives functional logic, and repeaters there may end at other output ports,
+# so only the scan_out ports count as chain ends.
+proc onward_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pins {*}[sink_pins [$output getNet]]
-          }
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_repeater [$inst getMaster]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[onward_pins [$output getNet]]
         }
-      } else {
-        lappend pins [list pin $iterm]
       }
+    } elseif {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+      lappend pins [list pin $iterm]
     }
   }
   foreach bterm [$net getBTerms] {
-    lappend pins [list port $bterm]
+    if {[$bterm getIoType] eq "OUTPUT" && [string match "$::scan_out_port\\\[*" [$bterm getName]]} {
+      lappend pins [list port $bterm]
+    }
   }
   return $pins
 }
+
 if {$stage in {placed routed}} {
   set channel [open $build_dir/1_synth.syncs]
   set sync_prefixes [split [string trim [read $channel]] "\n"]
@@ -325,41 +350,64 @@ if {$stage in {placed routed}} {
       dict set scan_flops [$inst getName] 0
     }
   }
+
+  # Read the chain list that the flow wrote for this stage
+  set chain_list [expr {$stage eq "routed" ? "$build_dir/scan_chains.txt" : "$build_dir/5_place.chains.txt"}]
+  set listed {}
+  expect chain_list_file {[file exists $chain_list]} "missing chain list $chain_list"
+  if {[file exists $chain_list]} {
+    set channel [open $chain_list]
+    foreach line [split [read $channel] "\n"] {
+      if {[string match "#*" $line] || [string trim $line] eq ""} continue
+      # Instance names hold backslashes, so the line is split on spaces rather than read as a list
+      set fields [regexp -all -inline {\S+} $line]
+      expect chain_list_file {[llength $fields] == 4 && [string is integer -strict [lindex $fields 0]]} "unread line in $chain_list: $line"
+      dict set listed [lindex $fields 0] [lrange $fields 1 end]
+    }
+    close $channel
+    expect chain_list_file {[dict size $listed] == $scan_chain_count} "$chain_list lists [dict size $listed] chains, not $scan_chain_count"
+  }
+
+  # Follow each chain flop by flop, stopping where it forks, opens or loops
   set lengths {}
   for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set port [$block findBTerm "$scan_in_port\[$chain\]"]
-    set net [$port getNet]
-    set length 0
+    set net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
+    set members {}
     set tail ""
-    while {$net ne "NULL"} {
-      set next "NULL"
-      foreach sink [sink_pins $net] {
-        lassign $sink kind pin
-        if {$kind eq "port"} {
-          set tail [$pin getName]
-        } elseif {[[$pin getMTerm] getName] eq "SI"} {
-          set flop [$pin getInst]
-          dict incr scan_flops [$flop getName]
-          foreach prefix $sync_prefixes {
-            expect chain_synchronizer {$prefix eq "" || [string first "$prefix." [$flop getName]] != 0} "chain $chain passes the synchronizer stage [$flop getName]"
-          }
-          incr length
-          set next [[$flop findITerm QN] getNet]
-        }
+    while {$net ne "NULL" && [llength $members] <= [dict size $scan_flops]} {
+      set onward [onward_pins $net]
+      set after [expr {[llength $members] ? [lindex $members end] : "$scan_in_port\[$chain\]"}]
+      expect chain_fork {[llength $onward] <= 1} "chain $chain forks after $after into [llength $onward] scan inputs or ports"
+      if {[llength $onward] != 1} break
+      lassign [lindex $onward 0] kind pin
+      if {$kind eq "port"} {
+        set tail [$pin getName]
+        break
       }
-      if {$next ne "NULL" && $length > [dict size $scan_flops]} {
-        set next "NULL"
+      set flop [$pin getInst]
+      foreach prefix $sync_prefixes {
+        expect chain_synchronizer {$prefix eq "" || [string first "$prefix." [$flop getName]] != 0} "chain $chain passes the synchronizer stage [$flop getName]"
       }
-      set net $next
+      dict incr scan_flops [$flop getName]
+      lappend members [$flop getName]
+      set net [[$flop findITerm QN] getNet]
     }
+    set length [llength $members]
     lappend lengths $length
-    expect chain_tail {$tail eq "$scan_out_port\[$chain\]"} "chain $chain ends at '$tail', not $scan_out_port\[$chain\]"
+    set span [expr {$length ? "[lindex $members 0] to [lindex $members end]" : "no flop"}]
+    expect chain_tail {$tail eq "$scan_out_port\[$chain\]"} "chain $chain ends at '$tail' after $length flops ($span), not at $scan_out_port\[$chain\]"
+
+    # Compare with the list
+    if {[dict exists $listed $chain]} {
+      lassign [dict get $listed $chain] listed_length listed_head listed_tail
+      expect chain_list {$length == $listed_length && [lindex $members 0] eq $listed_head && [lindex $members end] eq $listed_tail} "chain $chain has $length flops ($span), the list $listed_length ($listed_head to $listed_tail)"
+    }
   }
   set unchained [dict size [dict filter $scan_flops value 0]]
   set doubled [dict size [dict filter $scan_flops script {name count} {expr {$count > 1}}]]
   puts "check_floorplan: chain lengths $lengths"
   expect chain_balance {[llength $lengths] == $scan_chain_count && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1} "chains are not $scan_chain_count balanced ones: $lengths"
-  expect chain_coverage {$unchained == 0 && $doubled == 0} "$unchained scan flops outside every chain, $doubled in more than one"
+  expect chain_coverage {[dict size $scan_flops] > 0 && $unchained == 0 && $doubled == 0} "$unchained of [dict size $scan_flops] scan flops outside every chain, $doubled in more than one"
 }
 
 # Summarize
