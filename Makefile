@@ -95,15 +95,22 @@ gds: finish
 # Sign-off
 # --------------------------------------------------------------------------
 
-# Sign-off runs even when a project check fails, and either failure fails the target
+# Sign-off runs even when a project check fails, and either failure fails the target.
+# The hand-off views are built first and loaded back against the sign-off figures after it.
+SIGNOFF_FLAGS ?= --record
+
 signoff: gds
 	@failed=""; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	for target in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml || failed="$$failed sign-off"; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory check-views check-views-fails || failed="$$failed check-views"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: passed"
+
+include flow/views.mk
 
 # --------------------------------------------------------------------------
 # Flow checks
@@ -206,11 +213,11 @@ CHECK_FLOORPLAN = FLOW_BUILD_DIR=$(BUILD) CHECK_STAGE=$(CHECK_CLOCK_STAGE) $(OPE
 OWN_CHECKS := scan-shift-sim check-scan-shift-sim-fails four-state-sim check-four-state-sim-fails \
   equiv-freeze check-equiv-freeze-fails check-vt-mix check-vt-mix-fails check-clocks check-clocks-fails \
   check-clock-gating check-clock-gating-fails check-chain-open-fails check-chain-balance-fails \
-  check-floorplan check-floorplan-fails check-scan-mux check-scan-mux-fails
+  check-floorplan check-floorplan-fails check-scan-mux check-scan-mux-fails prove-mutants check-prove-mutants-fails
 
 .PHONY: own-checks scan-shift-sim four-state-sim check-vt-mix check-clocks check-clock-gating
 .PHONY: check-scan-shift-sim-fails check-four-state-sim-fails check-vt-mix-fails check-clocks-fails
-.PHONY: check-clock-gating-fails check-chain-open-fails check-chain-balance-fails equiv-freeze check-equiv-freeze-fails check-scan-mux check-scan-mux-fails
+.PHONY: check-clock-gating-fails check-chain-open-fails check-chain-balance-fails equiv-freeze check-equiv-freeze-fails check-scan-mux check-scan-mux-fails prove-mutants check-prove-mutants-fails
 
 scan-shift-sim:
 	SCAN_DB=$(CHECK_FINAL_DB) bash scripts/scan_shift_sim.sh
@@ -289,6 +296,18 @@ check-scan-mux-fails:
 	@grep "check_scan_mux: FAIL" $(CHECKS)/scan_mux/check.log
 	@rm -f $(CHECKS)/scan_mux/bad_seq.lib
 	@echo "check-scan-mux-fails: passed, the flop that keeps D was caught"
+
+prove-mutants:
+	bash scripts/prove_mutants.sh
+
+# The proof script must fail on a property that a short trace refutes
+check-prove-mutants-fails:
+	@mkdir -p $(CHECKS)/prove_bad
+	@if PROVE_WORK=$(CHECKS)/prove_bad bash scripts/prove_mutants.sh negative_control > $(CHECKS)/prove_bad/run.log 2>&1; then \
+	  cat $(CHECKS)/prove_bad/run.log; echo "check-prove-mutants-fails: FAILED, the false property was proven"; exit 1; \
+	fi
+	@grep "prove_mutants: FAIL negative_control" $(CHECKS)/prove_bad/run.log
+	@echo "check-prove-mutants-fails: passed, the false property was refuted"
 
 check-vt-mix:
 	CHECK_DB=$(CHECK_FINAL_DB) $(OPENROAD) scripts/check_vt_mix.tcl > $(CHECKS)/vt_mix.log 2>&1; \

@@ -187,10 +187,12 @@ if {$scan_step eq "swap"} {
     set tail_net [[[$block findInst $tail] findITerm QN] getNet]
 
     # Walk back from the port through the buffers that placement added, to the input on the tail's output
+    # Stop early at a net with other loads, because a buffer there also drives logic: route-4's first
+    # try moved such a buffer to the new tail and cut core_reset_seen off its status_clear input.
     set port [$block findBTerm "$scan_out_port\[$chain\]"]
     set sink $port
     set net [$port getNet]
-    while {$net ne $tail_net} {
+    while {$net ne $tail_net && [llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
       set driver ""
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -246,6 +248,16 @@ if {$scan_step eq "swap"} {
     lappend ordered {*}[lindex $item 3]
   }
 
+  # Note every other input's net, which the restitch must leave as it is
+  set functional {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI" && [$iterm getNet] ne "NULL"} {
+        dict set functional $iterm [[$iterm getNet] getName]
+      }
+    }
+  }
+
   # Take every scan input off its net
   foreach inst $ordered {
     set si [$inst findITerm SI]
@@ -287,6 +299,34 @@ if {$scan_step eq "swap"} {
     puts $report "$chain $length [[lindex $members 0] getName] [[lindex $members end] getName]"
   }
   close $report
+
+  # Stop if any input other than a scan input or a scan-out path changed its net
+  set moved {}
+  dict for {iterm name} $functional {
+    # A moved scan-out input passes only if it drives nothing but the path to its port
+    if {[lsearch -exact [dict values $tails] $iterm] >= 0} {
+      set inst [$iterm getInst]
+      set exclusive 1
+      while {$inst ne ""} {
+        set net [[$inst findITerm Y] getNet]
+        set loads [lsearch -all -inline -not [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : ""}}] ""]
+        if {[llength $loads] + [llength [$net getBTerms]] != 1} {
+          set exclusive 0
+          break
+        }
+        set inst [expr {[llength $loads] ? [[lindex $loads 0] getInst] : ""}]
+      }
+      if {$exclusive} {
+        continue
+      }
+    }
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $name} {
+      lappend moved "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength $moved]} {
+    error "scan: the restitch moved [llength $moved] inputs off their nets: [lrange $moved 0 9]"
+  }
 
   # Remove what the old order left without loads: scan-only outputs and buffers that fed only scan inputs
   set removed 0

@@ -10,6 +10,13 @@ command -v verilator >/dev/null || { echo "run_bench: verilator is not installed
 
 bench_files=(tb/dit_tb_pkg.sv tb/dit_tb_stream_source.sv tb/dit_tb_stream_sink.sv tb/dit_tb_axil_master.sv
              tb/dit_tile_tb.sv)
+
+# Checks bound inside the RTL, with the note each prints when it arms
+# design.json leaves them out, because the sign-off bench keeps to the ports and also runs on
+# netlists. A run whose log lacks a note fails.
+bound_files=(tb/dit_tb_array_gate.sv)
+bound_notes=("PE array clock enable check armed")
+
 model_files=(tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv)
 default_runs=("+test=workload" "+test=stalls +seed=3" "+test=stalls +seed=6" "+test=special"
               "+test=keep" "+test=gradstall" "+test=core_reset" "+test=axi_reset" "+test=reset_length"
@@ -48,6 +55,8 @@ if grep -q "_ASAP7_75t_" "${rtl_files[@]}"; then
     fi
 fi
 
+bench_files+=("${bound_files[@]}")
+
 for file in "${rtl_files[@]}" "${bench_files[@]}" "${model_files[@]}" "${cell_files[@]}"; do
     [ -f "$file" ] || { echo "run_bench: $file is missing"; exit 1; }
 done
@@ -82,13 +91,17 @@ for plusargs in "${runs[@]}"; do
     total=$(python3 -c "print(round($total + $seconds, 2))")
     # Verilator's own report follows the verdict
     last_line=$(grep -v -e '^- ' -e '^FIGURE ' "$log" | grep -v '^[[:space:]]*$' | tail -n 1)
-    if [ "$status" -eq 0 ] && [ "$last_line" = "BENCH PASS" ] \
+    unarmed=""
+    for note in "${bound_notes[@]}"; do
+        grep -q "$note" "$log" || unarmed="$unarmed, no '$note'"
+    done
+    if [ "$status" -eq 0 ] && [ "$last_line" = "BENCH PASS" ] && [ -z "$unarmed" ] \
             && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" "$log"; then
         passed=$((passed + 1))
         echo "run_bench: PASS $name ($seconds s)"
     else
         failed=$((failed + 1))
-        echo "run_bench: FAIL $name ($seconds s, exit $status), log $log"
+        echo "run_bench: FAIL $name ($seconds s, exit $status$unarmed), log $log"
         grep -m 10 -e "ERROR" -e "%Error" "$log" | sed 's/^/    /'
     fi
     grep "^FIGURE" "$log" | sed 's/^/    /'
