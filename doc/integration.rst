@@ -634,8 +634,12 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the final database into
-build/dit_tile/views/. The abstract LEF and the Liberty models are also
-committed under views/.
+build/dit_tile/views/, and ``make signoff`` builds them before the sign-off
+run. The views are built, not committed, so each one always comes from the
+layout beside it. ``make check-views`` loads each view back after the sign-off
+run: the LEF and the Liberty models with a wrapper netlist in OpenROAD and
+OpenSTA, and the netlist, SPEF and handed-off SDC in a timing run per mode and
+corner, which must agree with the sign-off slack within 5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -653,7 +657,10 @@ committed under views/.
    * - SPEF
      - extracted parasitics, one file per corner
    * - SDC
-     - constraints of the func and shift modes, one plain file per mode
+     - constraints of the func and shift modes, one plain file per mode that
+       loads without the sign-off tool's helper; the port budgets keep their
+       reference register (``-reference_pin``), because a resolved number
+       loses the common clock path credit of 54 to 60 ps on port paths
 
 The views of a layout that is not signed off are for planning only. Take them
 again from the signed-off layout.

@@ -9,8 +9,11 @@ recommendation training accelerator. Each compute die carries 64 of them. The
 tile is built flat as one level on ASAP7 for 900 MHz at the SS corner (0.63 V,
 100 C). It holds nine SRAM macros, and run route-3 placed it at 64,232
 instances against about 50,000 planned (section Floorplan gives them by unit).
-Being flat, it has no partitions inside it, so timing is signed off on the one
-flat netlist and flat timing across a hierarchy of blocks does not apply to it.
+Being flat, it has no partitions inside it: every path of the tile, port to
+register included, is timed on the one flat netlist with its own extracted
+parasitics. No block boundary with an abstracted timing view exists inside the
+tile, so no flat timing across a hierarchy is needed at this level. Chip
+integration times the tile from its hand-off views.
 
 A sample is 32 feature vectors of 128 BF16 elements (65,536 bits), and feature
 0 is the dense output of the bottom MLP. The tile stores four samples at a
@@ -794,13 +797,16 @@ fills it to 52% within one point.
 Open points
 -----------
 
-- The outline is fixed but not yet part of the locked sign-off limits.
+- The outline is fixed, and the locked sign-off limits hold its area as a goal
+  (43,561 to 43,563 um2).
 - The cell area and the instance count exceed the planning estimates (section
   Floorplan). The PE array, packer, gradient unpacker and operand steering
   hold 38,271 of the 53,888 synthesized cells that remain after placement.
 - Every figure that rests on the single typical view of the SRAMs (macro
   access, the read cycle, macro clock slew and hold, the macro IR drop) is an
   estimate, and sign-off cannot make it more than that.
-- The slew and hold at the macro clock gates are confirmed only by the first
-  routed run, which has not been made yet.
-- The chain lengths are known only after stitching.
+- The slew and hold at the macro clock gates rest on the routed runs (route-3
+  and route-4 passed sign-off's clocks and slack), with the SRAMs' typical
+  view, so they remain estimates.
+- The chains are 1,149 and 1,150 flops long (route-3 and route-4); the exact
+  split follows the scan flop count of each synthesis.

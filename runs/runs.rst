@@ -90,3 +90,21 @@ sign-off tool writes it with ``signoff run --record`` (last from route-3).
      - 0
      - 0 (46,936 stock markers, 94 of 468 windows)
      - 12,258 cells, 12,792 macros, core 42,646
+   * - :doc:`eco-1`
+     - 223129e (route-3's and route-4's databases)
+     - ECO repair on the routed database
+     - not changed
+     - not changed
+     - not changed
+     - not changed
+     - 179, 1,130 and 6 router violations left; repair kept for real misses only
+     - not changed
+   * - :doc:`route-4`
+     - 223129e (RTL of 5960386)
+     - GDS and full sign-off (failed: restitch cut two registers)
+     - +29.2 (extracted)
+     - 0
+     - +2.2 (func, FF)
+     - 0
+     - 0 (46,661 stock markers, 94 of 468 windows)
+     - 12,370 cells, 12,792 macros, core 42,646
