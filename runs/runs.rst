@@ -4,7 +4,7 @@ Runs
 Every run that decided something, in order. Slack is at the slow corner
 (SS, 0.63 V, 100 C) in the func mode. A figure that rests on the SRAMs'
 single typical view is an estimate. runs/signoff.csv is generated: the
-sign-off tool writes it with ``signoff run --record`` (last from route-3).
+sign-off tool writes it with ``signoff run --record`` (last from route-5).
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +108,12 @@ sign-off tool writes it with ``signoff run --record`` (last from route-3).
      - 0
      - 0 (46,661 stock markers, 94 of 468 windows)
      - 12,370 cells, 12,792 macros, core 42,646
+   * - :doc:`route-5`
+     - ef551b5 (fresh clone; finished with ab361c7's scripts)
+     - GDS and full sign-off (SIGNOFF OPEN, 27 passed)
+     - +24.9 (extracted)
+     - 0
+     - -1.6 (func and shift, FF, one endpoint)
+     - 0
+     - 0 (46,635 stock markers, 94 of 468 windows)
+     - 12,358 cells, 12,792 macros, core 42,646

@@ -3,17 +3,17 @@ dit_tile,backward_cycles_at_8_pe,16968
 dit_tile,bench_backward_cycles,22624
 dit_tile,bench_forward_cycles,12304
 dit_tile,bench_pe_count,6
-dit_tile,cell_area_um2,12258
+dit_tile,cell_area_um2,12358.3
 dit_tile,core_area_um2,42646.3
 dit_tile,die_area_um2,43561.9
-dit_tile,excepted_endpoints,8
-dit_tile,exceptions,8
+dit_tile,excepted_endpoints,40
+dit_tile,exceptions,9
 dit_tile,forward_cycles_at_8_pe,9228
-dit_tile,hold_slack_ns,0.00034
+dit_tile,hold_slack_ns,-0.001573
 dit_tile,max_delays_ns,1.111
 dit_tile,period_ns,1.111
-dit_tile,power_mw,78.3704
-dit_tile,setup_slack_ns,0.009573
-dit_tile,synth_cells,53920
+dit_tile,power_mw,78.53
+dit_tile,setup_slack_ns,0.024877
+dit_tile,synth_cells,53932
 dit_tile,timed_endpoints,78600
-dit_tile,wire_length_um,586984
+dit_tile,wire_length_um,591612
