@@ -21,7 +21,10 @@ of commit 5960386 through detailed routing with `make signoff`, whose ECO stage
 then failed (runs/route-5). That routed database was finished and signed off
 with the scripts of commit ab361c7, which equal ef551b5's flow, by
 `signoff run signoff/dit_tile.toml --record` (runs/signoff.csv). Figures that
-rest on the SRAMs' single typical view are estimates. The cycle limits scale
+rest on the SRAMs' single typical view are estimates. The release run,
+`signoff run signoff/dit_tile.toml --release` on the same build, reads SIGNOFF
+FAIL with 28 checks passed and only slack failed, because under the release
+bars the open hold item fails. Release 1.0 is commit 8003142. The cycle limits scale
 as 8 / PE count, so at 6 PEs they are 12,800 and 24,000 cycles.
 
 | target | limit | measured | run |
