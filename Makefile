@@ -17,11 +17,13 @@ FLOW_COMMON := settings:flow/settings.tcl flow/tech.tcl
 SDC_FUNC := constraints/$(DESIGN).func.sdc constraints/$(DESIGN).boundary.sdc
 SDC_SHIFT := constraints/$(DESIGN).shift.sdc constraints/$(DESIGN).boundary.sdc
 
-# Layout views for the GDS
+# Layout views for the GDS, with the RVT cells that the ECO stage may swap in on hold paths
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
-GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
 # The project's own checks, run by make signoff beside the sign-off tool
 SIGNOFF_CHECKS ?= own-checks

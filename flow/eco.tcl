@@ -21,12 +21,96 @@ proc measure {mode} {
   if {$mode eq "shift"} {
     unset_case_analysis [get_ports $::scan_enable_port]
   }
+  return [figures $mode]
+}
+
+# The figures of the loaded mode as the timer holds them now
+proc figures {mode} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
   puts [format "eco: %s mode, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" $mode $setup $hold $slews $caps]
   return [list $setup $hold $slews $caps]
+}
+
+# The slower twin of a standard cell, of the same footprint and pins: SLVT to LVT, LVT to RVT
+proc slower_twin {master_name} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master_name]} {
+      set twin [string range $master_name 0 end-[string length $from]]$to
+      set cells [get_lib_cells -quiet */$twin]
+      return [expr {[llength $cells] ? [lindex $cells 0] : ""}]
+    }
+  }
+  return ""
+}
+
+# The combinational cells of a hold path, from its endpoint back to the launching register
+# (path ends hold their slack in seconds, the commands take and give ps)
+proc hold_path_cells {path_end} {
+  set outputs {}
+  set launched 0
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin is_register_clock]} {
+      set launched 1
+      break
+    }
+    if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      lappend outputs $pin
+    }
+  }
+  # The last output before the register's clock pin is the register's own
+  if {$launched} {
+    set outputs [lrange $outputs 0 end-1]
+  }
+  return [lmap pin $outputs { get_cells -of_objects $pin }]
+}
+
+# Swap combinational cells on the hold paths under the target to their slower twins, one at a
+# time, keeping a swap only where the path gains, the tile's worst setup stays at or above
+# setup_floor and no slew or capacitance miss appears. A twin has the footprint and the pins of
+# the cell that it replaces, so the routing stays as it is.
+proc swap_for_hold {mode target setup_floor} {
+  set swapped {}
+  set tried [dict create]
+  for {set round 1} {$round <= $::eco_swap_rounds} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max $target -group_path_count $::eco_swap_paths -endpoint_path_count 1 -sort_by_slack]
+    set gained 0
+    foreach path_end $ends {
+      set endpoint [[$path_end vertex] pin]
+      set slack [expr {[$path_end slack] * 1e12}]
+      foreach cell [hold_path_cells $path_end] {
+        set name [get_full_name $cell]
+        if {[dict exists $tried $name] || $slack >= $target} {
+          continue
+        }
+        dict set tried $name 1
+        set master [get_property $cell ref_name]
+        set twin [slower_twin $master]
+        if {$twin eq ""} {
+          continue
+        }
+        replace_cell $cell $twin
+        set after [expr {[[lindex [find_timing_paths -path_delay min -to $endpoint] 0] slack] * 1e12}]
+        set setup [sta::worst_slack -max]
+        if {$after > $slack && $setup >= $setup_floor && ![sta::max_slew_violation_count] && ![sta::max_capacitance_violation_count]} {
+          puts [format "eco: %s from %s to %s, hold at %s from %.1f to %.1f ps, worst setup %.1f ps" \
+            $name $master [get_name $twin] [get_full_name $endpoint] $slack $after $setup]
+          lappend swapped $name
+          set slack $after
+          incr gained
+        } else {
+          replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        }
+      }
+    }
+    if {!$gained} {
+      break
+    }
+  }
+  puts "eco: $mode mode, [llength $swapped] cells swapped to a slower threshold flavour"
+  return $swapped
 }
 
 # Extract the input and write its parasitics
@@ -86,8 +170,6 @@ foreach corner [dict keys $timing_corners] {
 lassign [measure $mode] setup hold slews caps
 
 # Pass a database without misses on as the input file itself
-# The repair below reroutes in place, and on route-3's and route-4's databases its detailed route
-# left 179 and 6 violations around rerouted scan-enable nets, so it runs only for a real miss.
 if {$hold >= 0 && !$slews && !$caps} {
   puts "eco: $mode mode, no miss to repair"
   file copy -force $build_dir/$input.odb $build_dir/$output.odb
@@ -95,6 +177,21 @@ if {$hold >= 0 && !$slews && !$caps} {
 }
 report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay min -group_path_count 5 -digits 1
+
+# Mend hold first by swapping cells on the failing paths to a slower threshold flavour, which keeps
+# every wire. Route-5's one miss, -1.6 ps on a scan hop, had two LVT wire buffers on its path.
+if {$hold < 0 && !$slews && !$caps} {
+  set swapped [swap_for_hold $mode $eco_hold_margin [expr {min($setup, $eco_swap_setup_floor)}]]
+  lassign [figures $mode] setup hold slews caps
+  if {$hold >= 0 && !$slews && !$caps} {
+    report_checks -path_delay min -group_path_count 3 -digits 1
+    write_db $build_dir/$output.odb
+    exit
+  }
+}
+
+# Otherwise insert cells and reroute in place. On route-3's, route-4's and route-5's databases
+# this detailed route left 179, 6 and 8 violations around rerouted scan-enable nets.
 
 # Lock every placed cell, so that legalization moves only the new ones
 set before {}

@@ -107,6 +107,11 @@ set drt_end_iteration 40
 
 # Engineering change on the routed database
 set eco_hold_margin 3
+# Hold repair by swaps to a slower threshold flavour: paths taken a round, rounds, and the
+# worst setup slack in ps that a swap may leave (or the slack before the ECO, if lower)
+set eco_swap_paths 200
+set eco_swap_rounds 4
+set eco_swap_setup_floor 10
 set eco_route_attempts 3
 set eco_reroute_reach_um 2.0
 set eco_slew_margin 5

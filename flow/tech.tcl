@@ -18,7 +18,12 @@ foreach macro $macro_names {
 }
 
 # Standard cells at the SS corner
+# Mapping, repair and fill use vt_list. The ECO stage may also swap a cell on a hold path to its
+# RVT twin, which has the same footprint and pins and so keeps the routing: every session loads
+# the flavours of lib_vt_list, and the dont-use list bars RVT everywhere else.
 set vt_list {LVT SLVT}
+set eco_vt_list {RVT}
+set lib_vt_list [concat $vt_list $eco_vt_list]
 set vt_tags {LVT L SLVT SL RVT R}
 
 proc cell_libs {vts {process SS}} {
@@ -48,20 +53,20 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 set buffer_cell {BUFx2_ASAP7_75t_L A Y}
 
 # Cells kept out of mapping and repair
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R}
 
 # Load views into OpenROAD
 proc read_libraries {} {
   # Skip the kit's known output-pin timing groups
   suppress_message STA 1212
-  foreach lib [concat [cell_libs $::vt_list] $::macro_libs] {
+  foreach lib [concat [cell_libs $::lib_vt_list] $::macro_libs] {
     read_liberty $lib
   }
 }
 
 proc read_technology {} {
   read_lef $::tech_lef
-  foreach lef [concat [cell_lefs $::vt_list] $::macro_lefs] {
+  foreach lef [concat [cell_lefs $::lib_vt_list] $::macro_lefs] {
     read_lef $lef
   }
   read_libraries
@@ -135,7 +140,7 @@ proc read_corner_libraries {} {
   suppress_message STA 1212
   define_corners {*}[dict keys $::timing_corners]
   dict for {corner process} $::timing_corners {
-    foreach lib [concat [cell_libs $::vt_list $process] $::macro_libs] {
+    foreach lib [concat [cell_libs $::lib_vt_list $process] $::macro_libs] {
       read_liberty -corner $corner $lib
     }
   }

@@ -9,7 +9,7 @@ set library_name ${design_name}_func_$corner
 # Load the layout at this corner alone, because a fast view written beside the slow corner
 # takes the slow clock-to-output delays and hides hold at the top level
 suppress_message STA 1212
-foreach lib [concat [cell_libs $vt_list $corner] $macro_libs] {
+foreach lib [concat [cell_libs $lib_vt_list $corner] $macro_libs] {
   read_liberty $lib
 }
 read_db $build_dir/6_final.odb

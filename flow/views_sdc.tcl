@@ -12,7 +12,7 @@ file mkdir $work_dir
 suppress_message STA 1212
 define_corners {*}$corners
 foreach corner $corners {
-  foreach lib [concat [cell_libs $vt_list $corner] $macro_libs] {
+  foreach lib [concat [cell_libs $lib_vt_list $corner] $macro_libs] {
     read_liberty -corner $corner $lib
   }
 }

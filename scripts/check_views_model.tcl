@@ -54,14 +54,14 @@ close $stream
 if {$in_openroad} {
   suppress_message STA 1212
   read_lef $tech_lef
-  foreach lef [cell_lefs $vt_list] {
+  foreach lef [cell_lefs $lib_vt_list] {
     read_lef $lef
   }
   read_lef $::env(CHECK_LEF)
 } else {
   suppress_msg 1212
 }
-foreach lib [cell_libs $vt_list $corner] {
+foreach lib [cell_libs $lib_vt_list $corner] {
   read_liberty $lib
 }
 read_liberty $model

@@ -10,8 +10,28 @@ set label "check_views_timing: $mode $corner"
 file delete $result_file
 
 # Read the netlist at one corner. Fill and taps have no timing view and link as empty cells.
+# The kit's clock gates pass the clock only under the condition (ENA) + (!ENA * SE) on their clock
+# arc, and with scan_en held at 1 OpenSTA then passes no edge, which leaves every register behind
+# a gate untimed in shift (route-5: shift hold 8.5 to 14 ps better than sign-off's). Sign-off times
+# the arc without the condition, so the sequential views are read from copies without it.
 suppress_msg 1212 198
-foreach lib [concat [cell_libs $vt_list $corner] $macro_libs] {
+set lib_copies [file join [file dirname $result_file] lib_${mode}_$corner]
+file mkdir $lib_copies
+foreach lib [concat [cell_libs $lib_vt_list $corner] $macro_libs] {
+  if {[string match *_SEQ_* [file tail $lib]]} {
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    set removed [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
+    if {$removed == 0} {
+      error "$label: no clock gate condition found in $lib"
+    }
+    set lib [file join $lib_copies [file tail $lib]]
+    set stream [open $lib w]
+    puts -nonewline $stream $text
+    close $stream
+    puts "$label: [file tail $lib] read without $removed clock gate conditions"
+  }
   read_liberty $lib
 }
 read_verilog $views_dir/$design_name.v

@@ -12,13 +12,15 @@ set block [ord::get_db_block]
 puts "check_vt_mix: counting instances in $database"
 
 # Count instances by threshold flavor
-set counts [dict create slvt 0 lvt 0 other 0]
+set counts [dict create slvt 0 lvt 0 rvt 0 other 0]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[string match *_SL $master_name]} {
     dict incr counts slvt
   } elseif {[string match *_L $master_name]} {
     dict incr counts lvt
+  } elseif {[string match *_R $master_name]} {
+    dict incr counts rvt
   } else {
     dict incr counts other
   }
@@ -32,7 +34,7 @@ if {$total == 0} {
 # Judge the SLVT share
 set slvt [dict get $counts slvt]
 set share_pct [expr {100.0 * $slvt / $total}]
-puts "check_vt_mix: $total instances, $slvt SLVT, [dict get $counts lvt] LVT, [dict get $counts other] macros and others"
+puts "check_vt_mix: $total instances, $slvt SLVT, [dict get $counts lvt] LVT, [dict get $counts rvt] RVT (ECO hold swaps), [dict get $counts other] macros and others"
 puts "check_vt_mix: SLVT share [format %.2f $share_pct]% of instances, limit [format %.2f $limit_pct]%"
 if {$share_pct > $limit_pct} {
   puts "check_vt_mix: FAIL SLVT share [format %.2f $share_pct]% is over [format %.2f $limit_pct]%"

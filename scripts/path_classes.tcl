@@ -19,7 +19,7 @@ foreach file [list $::env(CHECK_DB) $spef] {
 }
 read_db $::env(CHECK_DB)
 suppress_message STA 1212
-foreach lib [concat [cell_libs $vt_list $corner] $macro_libs] {
+foreach lib [concat [cell_libs $lib_vt_list $corner] $macro_libs] {
   read_liberty $lib
 }
 read_spef $spef

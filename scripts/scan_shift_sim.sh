@@ -43,7 +43,7 @@ progress "netlist $netlist, chains from $chains"
 
 # Model the kit cells from Liberty
 mapfile -t libraries < <(printf '%s\n' 'source flow/settings.tcl' 'source flow/tech.tcl' \
-    'puts [join [cell_libs $vt_list] \n]' | tclsh)
+    'puts [join [cell_libs $lib_vt_list] \n]' | tclsh)
 [ "${#libraries[@]}" -gt 0 ] || fail "no cell libraries from flow/tech.tcl"
 read_commands=""
 for library in "${libraries[@]}"; do
