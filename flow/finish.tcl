@@ -6,9 +6,10 @@ source flow/extract.tcl
 open_corner_checkpoint $build_dir/6_5_eco_shift.odb
 set block [ord::get_db_block]
 
-# Fill every row gap, with fill of each threshold flavour that the rows hold
+# Fill every row gap, with fill of each threshold flavour that the rows may hold: the placer
+# fills beside a cell with fill of its own implant, and the ECO stage may swap cells to RVT
 set fill_masters {}
-foreach vt $vt_list {
+foreach vt $lib_vt_list {
   foreach cell $fill_cells {
     lappend fill_masters [regsub {_[A-Z]+$} $cell _[dict get $vt_tags $vt]]
   }
