@@ -34,7 +34,7 @@ if {$total == 0} {
 # Judge the SLVT share
 set slvt [dict get $counts slvt]
 set share_pct [expr {100.0 * $slvt / $total}]
-puts "check_vt_mix: $total instances, $slvt SLVT, [dict get $counts lvt] LVT, [dict get $counts rvt] RVT (ECO hold swaps), [dict get $counts other] macros and others"
+puts "check_vt_mix: $total instances, $slvt SLVT, [dict get $counts lvt] LVT, [dict get $counts rvt] RVT (ECO hold swaps and the fill beside them), [dict get $counts other] macros and others"
 puts "check_vt_mix: SLVT share [format %.2f $share_pct]% of instances, limit [format %.2f $limit_pct]%"
 if {$share_pct > $limit_pct} {
   puts "check_vt_mix: FAIL SLVT share [format %.2f $share_pct]% is over [format %.2f $limit_pct]%"
