@@ -662,5 +662,22 @@ corner, which must agree with the sign-off slack within 5 ps.
        reference register (``-reference_pin``), because a resolved number
        loses the common clock path credit of 54 to 60 ps on port paths
 
+The final netlist may hold a few RVT cells: the ECO stage mends the last hold
+misses by swapping cells on the failing paths to their RVT twins, which have
+the same footprint and pins. Load the RVT Liberty and LEF of the kit with the
+LVT and SLVT ones.
+
+To time the shift mode in OpenSTA, read the kit's sequential Liberty without
+the condition ``(ENA) + (!ENA * SE)`` on the clock gates' clock arcs. With
+scan_en held at 1 by the shift SDC, OpenSTA passes no clock edge through a
+gate under that condition and leaves every register behind it untimed, which
+reads hold up to 14 ps better than it is. ``make check-views`` reads such
+copies (scripts/check_views_timing.tcl), as the sign-off timing does.
+
+Hold inside the tile is the smallest margin that the views carry: the worst
+func hold at FF is a few ps (see the README's target table for the run). Time
+the tile's internal paths again in the die's flat timing, with its netlist and
+SPEF, before the die's clock tree is taken as final.
+
 The views of a layout that is not signed off are for planning only. Take them
 again from the signed-off layout.
