@@ -4,7 +4,7 @@ Runs
 Every run that decided something, in order. Slack is at the slow corner
 (SS, 0.63 V, 100 C) in the func mode. A figure that rests on the SRAMs'
 single typical view is an estimate. runs/signoff.csv is generated: the
-sign-off tool writes it with ``signoff run --record`` (last from the run named in the README).
+sign-off tool writes it with ``signoff run --record`` (last from route-6).
 
 .. list-table::
    :header-rows: 1
@@ -120,6 +120,15 @@ sign-off tool writes it with ``signoff run --record`` (last from the run named i
    * - :doc:`eco-2`
      - 396eec8 and 41ee580, on route-5's routed database
      - ECO by threshold swaps, GDS and full sign-off (only the stale pending row failed)
+     - +24.9 (extracted)
+     - 0
+     - +3.7 (func, FF)
+     - 0
+     - 0 (46,635 stock markers, 94 of 468 windows)
+     - 12,358 cells, 12,792 macros, core 42,646
+   * - :doc:`route-6`
+     - 5a7a98b (fresh clone, build/ empty, one ``make signoff``)
+     - GDS, views, own checks and full sign-off (SIGNOFF PASS, 28 passed)
      - +24.9 (extracted)
      - 0
      - +3.7 (func, FF)

@@ -9,7 +9,7 @@ dit_tile,die_area_um2,43561.9
 dit_tile,excepted_endpoints,40
 dit_tile,exceptions,9
 dit_tile,forward_cycles_at_8_pe,9228
-dit_tile,hold_slack_ns,-0.001573
+dit_tile,hold_slack_ns,0.003745
 dit_tile,max_delays_ns,1.111
 dit_tile,period_ns,1.111
 dit_tile,power_mw,78.53

@@ -12,90 +12,98 @@ slow corner (SS, 0.63 V, 100 C). It is one flat netlist with no partition
 inside, so every path is timed flat on the tile's own extraction and no flat
 timing across a hierarchy is needed at this level.
 
-![routed tile](runs/route-5.png)
+![routed tile](runs/route-6.png)
 
-**Release 1.0. The tile is not signed off.** Its sign-off run reads SIGNOFF
-OPEN: 27 checks pass and one hold path misses by 1.6 ps at FF (below). The
-figures come from run route-5: a fresh clone of commit ef551b5 built the RTL
-of commit 5960386 through detailed routing with `make signoff`, whose ECO stage
-then failed (runs/route-5). That routed database was finished and signed off
-with the scripts of commit ab361c7, which equal ef551b5's flow, by
-`signoff run signoff/dit_tile.toml --record` (runs/signoff.csv). Figures that
-rest on the SRAMs' single typical view are estimates. The release run,
-`signoff run signoff/dit_tile.toml --release` on the same build, reads SIGNOFF
-FAIL with 28 checks passed and only slack failed, because under the release
-bars the open hold item fails. Release 1.0 is commit 8003142. The cycle limits scale
+**Release 1.0. The tile is signed off.** One `make signoff` from a fresh
+clone of commit 5a7a98b, with build/ empty, ran the whole flow, the hand-off
+views, the own checks and `signoff run signoff/dit_tile.toml --record` in run
+route-6, and the sign-off run reads SIGNOFF PASS (28 checks passed, none
+open, signoff/pending empty). runs/signoff.csv comes from that run. The
+release run, `signoff run signoff/dit_tile.toml --release` on the same build,
+is given below the table. The release commit is the one whose message begins
+with "Release 1.0, signed off"; its RTL and flow are those of 5a7a98b, and
+the commits between them change only documents and run records. The earlier
+release commit 8003142 (route-5, not signed off) is superseded. Figures that
+rest on the SRAMs' single typical view are estimates. The cycle limits scale
 as 8 / PE count, so at 6 PEs they are 12,800 and 24,000 cycles.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup in every mode and corner | 1.111 ns at SS, no negative slack | +24.9 ps worst (func SS, port path grad_out_ready); shift +3.54 ns | route-5 |
-| hold in every mode and corner | no negative slack | **-1.6 ps** at FF in func and shift, one endpoint (a scan hop); +2.7 ps at TT, +7.8 ps at SS | route-5 |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 over; worst slew 271.3 ps (limit 320), capacitance 15.99 fF (limit 23.04) at SS | route-5 |
-| forward sample, back to back | 9,600 cycles at 8 PEs (12,800 at 6) | 12,304 at 6 PEs | route-5 sign-off bench |
-| backward sample, back to back | 18,000 cycles at 8 PEs (24,000 at 6) | 22,624 at 6 PEs | route-5 sign-off bench |
-| outline | 43,561 to 43,563 um2, 1.5:1, 52% starting utilization | 255.690 x 170.370 um, 43,562 um2, 52.01%; 59.44% routed | route-5 |
-| placed instances | about 50,000 (estimate) | 64,330 at placement (57,447 cells, 6,874 taps, 9 macros); 65,273 cells after routing | route-5 |
-| clock-pin slew | 60 ps at TT | 34.7 ps | route-5 |
-| port skew | 55.6 ps (core_clk) | 30.3 ps at SS | route-5 |
-| IR drop | 3% per rail | 1.77% VDD, 1.02% VSS at 78.53 mW on the workload (estimate) | route-5 |
-| routing, DRC, LVS | clean | 0 overflow, 0 router violations, DRC and LVS passed | route-5 |
-| equivalence, gate-level simulation | final netlist equal to RTL; bench passes | equiv, rtl and gatesim (22 of 22) passed | route-5 |
-| coverage | 90% of lines and branches | 99.55% lines, 99.34% branches | route-5 |
-| mutants | 85% of 30, 70% of 20 in control logic | 100% and 80%; survivors listed below | route-5 |
-| scan | 16 balanced chains, flushed | 16 chains of 1,149 to 1,150 flops, all flushed | route-5 own checks |
-| four-state reset | no control output unknown after reset | passed, 48,811 checks over 3,767 cycles | route-5 own checks |
-| hand-off views | loaded back, timing within a few ps of sign-off | func setup and hold within 1.3 ps at SS, TT and FF, shift setup equal; **shift hold 8.5 to 14.0 ps higher than sign-off (check fails)** | route-5 check-views |
+| setup in every mode and corner | 1.111 ns at SS, no negative slack | +24.9 ps worst (func SS, port path grad_out_ready); shift +3.54 ns | route-6 |
+| hold in every mode and corner | no negative slack | +3.7 ps worst (func FF); shift +4.0 ps at FF; +6.8 ps and +9.5 ps in func at TT and SS | route-6 |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 over; worst slew 271.3 ps (limit 320), capacitance 15.99 fF (limit 23.04) at SS | route-6 |
+| forward sample, back to back | 9,600 cycles at 8 PEs (12,800 at 6) | 12,304 at 6 PEs | route-6 sign-off bench |
+| backward sample, back to back | 18,000 cycles at 8 PEs (24,000 at 6) | 22,624 at 6 PEs | route-6 sign-off bench |
+| outline | 43,561 to 43,563 um2, 1.5:1, 52% starting utilization | 255.690 x 170.370 um, 43,562 um2, 52.01%; 59.44% routed | route-6 |
+| placed instances | about 50,000 (estimate) | 64,330 at placement (57,447 cells, 6,874 taps, 9 macros); 65,273 cells after routing | route-6 |
+| clock-pin slew | 60 ps at TT | 34.7 ps | route-6 |
+| port skew | 55.6 ps (core_clk) | 30.3 ps at SS | route-6 |
+| IR drop | 3% per rail | 1.77% VDD, 1.02% VSS at 78.53 mW on the workload (estimate) | route-6 |
+| routing, DRC, LVS | clean | 0 overflow, 0 router violations, 0 opens and shorts, DRC and LVS passed | route-6 |
+| equivalence, gate-level simulation | final netlist equal to RTL; bench passes | equiv, rtl and gatesim (22 of 22) passed | route-6 |
+| coverage | 90% of lines and branches | 99.55% lines, 99.34% branches | route-6 |
+| mutants | 85% of 30, 70% of 20 in control logic | 100% and 80%; survivors listed below | route-6 |
+| scan | 16 balanced chains, flushed | 16 chains of 1,149 to 1,150 flops, all flushed | route-6 own checks |
+| four-state reset | no control output unknown after reset | passed, 48,811 checks over 3,767 cycles | route-6 own checks |
+| hand-off views | loaded back, timing within a few ps of sign-off | every view loaded; func within 1.3 ps, shift setup equal, shift hold within 2.9 ps (bar 5 ps) | route-6 check-views |
+
+The release run, `signoff run signoff/dit_tile.toml --release` on route-6's
+build, reads SIGNOFF PASS with 29 checks passed, among them the comparison
+of its figures with runs/signoff.csv.
 
 ## What is closed and what is open
 
-Closed, each on route-5 unless named:
+Closed, each in route-6 unless named:
 - The specification, interface, rebanking note and integration notes (doc/),
   the reference model, and the RTL at three PE rows, frozen at 8d34852 with
   one change after freeze (the gradient matrix column select, proven equal by
   `make equiv-freeze`).
-- Sign-off: every check but slack passed, among them electrical (closed by a
-  35% slew reserve at global route, runs/route-4), equiv, rtl and gatesim
-  (after the restitch fault of route-4 was fixed), drc, lvs, routing, clocks,
-  IR drop, power, crossings, structure, coverage, mutants and the die-area
-  goal.
+- Sign-off: SIGNOFF PASS with every check passed, among them slack,
+  electrical (closed by a 35% slew reserve at global route, runs/route-4),
+  equiv, rtl and gatesim, drc, lvs, routing, clocks, IR drop, power,
+  crossings, structure, coverage, mutants and the die-area goal.
+- Hold: route-5's last miss (-1.6 ps at FF on a scan hop between clock leaves
+  of bank pairs 3 and 2) is mended by the ECO stage, which swaps the two LVT
+  wire buffers on the path to their RVT twins. The twins share footprint and
+  pins, so no wire is routed again (runs/eco-2, runs/route-6).
 - The own checks of `make own-checks`: scan shift simulation, four-state run,
-  freeze equivalence, Vt mix, clocks with the chain tracer (which now follows
-  buffers and inverters), clock gating of all nine macros and the array and
-  buffer groups, the floorplan checks, the scan-flop function behind the
-  shift-mode hold exception, and the SBY proofs. Each was seen to fail on its
-  damaged input. On route-5 `make own-checks` passed: 36 floorplan and chain checks
-  (chains of 1,149 and 1,150 flops), 8 clock-gating checks (all nine macros
-  behind their gates, 15,183 of 18,399 registers on gated clocks), and the
-  rest as listed.
+  freeze equivalence, Vt mix, clocks with the chain tracer, clock gating of
+  all nine macros and the array and buffer groups, the floorplan checks, the
+  scan-flop function behind the shift-mode hold exception, and the SBY proofs.
+  Each was seen to fail on its damaged input, and all passed in route-6.
 - The hand-off views, built by `make views` and loaded back by
-  `make check-views` (not committed, so that each comes from the layout beside
-  it).
+  `make check-views` in route-6 (not committed, so that each comes from the
+  layout beside it). The view timing reads the sequential Liberty without the
+  clock gates' arc condition, as sign-off does; with it, OpenSTA left the
+  registers behind the gates untimed in shift mode.
 - The tile is flat, so no flat timing across a hierarchy is needed: every path
   is timed on the one netlist with its own extraction.
 
-Open (signoff/pending and here):
-- slack: hold -1.6 ps at FF in func and shift on one scan hop between clock
-  leaves of bank pairs 3 and 2. A hold buffer on the routed database would
-  fix it, but the ECO stage's in-place reroute left router violations in all
-  four real tries (179, 1,130, 6 and 8, runs/eco-1 and runs/route-5), so the
-  repair stays in the earlier stages and this miss is open.
-- `make signoff` from a fresh clone therefore stops at the ECO stage; the
-  release layout was finished by hand from that clone's routed database.
-- Mutants 98 and 109 (the PE array clock enable) still survive the sign-off
-  count: the bound enable check runs in `make bench` only, because sign-off
-  refuses a bench that reaches inside the design. Mutants 102 and 105 change
-  no output, proven by `make prove-mutants`, and stay listed.
+Open and known weaknesses:
+- The ECO stage's fallback, a hold buffer with an in-place reroute, never
+  routed clean in four tries (179, 1,130, 6 and 8 violations, runs/eco-1 and
+  runs/route-5). It runs only where threshold swaps fall short, and then its
+  check stops the flow.
+- Mutants 98 and 109 (the PE array clock enable) survive the sign-off count:
+  the bound enable check runs in `make bench` only, because sign-off refuses a
+  bench that reaches inside the design. Mutants 102 and 105 change no output,
+  proven by `make prove-mutants`, and stay listed.
+- The worst hold margin is small (+3.7 ps at FF). A die's flat timing may read
+  hold inside the tile a few ps worse than the tile alone, so the integration
+  notes ask for the tile's paths to be timed again at the die.
 - The global-route estimate still reads slew up to 1.48 times low on nets
   that run beside a bus, since it has no coupling; the 35% reserve covers it.
-- `make check-views` fails on shift hold: the views' shift timing reads 8.5
-  to 14.0 ps more hold slack than sign-off (func agrees within 1.3 ps, shift
-  setup exactly). With scan_en held at 1, OpenSTA and the kit's conditional
-  ICG arcs pass no clock edge through the gates, so registers behind them go
-  untimed in the view run, while sign-off times them. The handed-off shift
-  SDC is therefore optimistic for hold; time shift with scan_en free.
 - The handed-off SDC keeps `-reference_pin` on the port budgets rather than
   resolved numbers, which would lose 54 to 60 ps of common clock path credit.
+  One SDC serves every corner, so it names one reference register, the one
+  nearest the mean clock arrival over SS, TT and FF, while sign-off takes the
+  register nearest the mean at each corner. At SS the two registers' clocks
+  differ by 8.5 ps, so the view timing reads the port path from
+  s_axi_wdata[0] 8.5 ps better in hold than sign-off. Its worst shift hold is
+  then an internal path, 2.9 ps above sign-off's at SS and 2.5 ps at TT, within
+  the 5 ps bar. Per-corner SDC would remove the gap and is not built.
+- Sign-off's DRC ran its 258 rules on 94 of the die's 468 windows, as the tool
+  draws them; the other windows were not checked in route-6.
 - The placed count (64,330) is above the planned 50,000; the specification
   gives it by unit.
 
@@ -120,8 +128,7 @@ and runs `signoff run --early` on the placed database.
 | `make ci-flow` | `make place` plus the floorplan, constraint and withdrawn-macro checks |
 
 One `make signoff` from a fresh clone rebuilds every result from the
-committed files. It takes about two hours on 15 cores, and on the release layout it stops
-at the ECO stage (see above).
+committed files. It took 1 hour 50 minutes on 15 cores in route-6.
 
 The own checks are the scan shift simulation of the final netlist, the
 four-state reset simulation of the RTL, the equivalence of the RTL changed
