@@ -20,9 +20,9 @@ views, the own checks and `signoff run signoff/dit_tile.toml --record` in run
 route-6, and the sign-off run reads SIGNOFF PASS (28 checks passed, none
 open, signoff/pending empty). runs/signoff.csv comes from that run. The
 release run, `signoff run signoff/dit_tile.toml --release` on the same build,
-is given below the table. The release commit is the one whose message begins
-with "Release 1.0, signed off"; its RTL and flow are those of 5a7a98b, and
-the commits between them change only documents and run records. The earlier
+is given below the table. Release 1.0 is commit 88c55a6 ("Release 1.0, signed
+off"); its RTL and flow are those of 5a7a98b, and the commits between them
+change only documents and run records. The earlier
 release commit 8003142 (route-5, not signed off) is superseded. Figures that
 rest on the SRAMs' single typical view are estimates. The cycle limits scale
 as 8 / PE count, so at 6 PEs they are 12,800 and 24,000 cycles.
