@@ -102,6 +102,12 @@ Sign-off figures
      - 100%, 80%
      - 100%, 80% (survivors 98, 102, 105, 109)
 
+Sign-off's DRC draws 94 of the die's 468 windows. Two more draws on this
+build, ``signoff run signoff/dit_tile.toml --only drc --seed 2`` and
+``--seed 3``, each in a folder of its own, passed as well (48,484 and 44,130
+stock markers not judged). Windows that none of the three draws took were
+not checked.
+
 Own checks and views
 --------------------
 

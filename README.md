@@ -102,8 +102,10 @@ Open and known weaknesses:
   s_axi_wdata[0] 8.5 ps better in hold than sign-off. Its worst shift hold is
   then an internal path, 2.9 ps above sign-off's at SS and 2.5 ps at TT, within
   the 5 ps bar. Per-corner SDC would remove the gap and is not built.
-- Sign-off's DRC ran its 258 rules on 94 of the die's 468 windows, as the tool
-  draws them; the other windows were not checked in route-6.
+- Sign-off's DRC runs its 258 rules on 94 of the die's 468 windows, as the
+  tool draws them. On route-6's build the sign-off draw and two more
+  (`signoff run ... --only drc --seed 2` and `--seed 3`) passed; windows that
+  none of the three draws took were not checked.
 - The placed count (64,330) is above the planned 50,000; the specification
   gives it by unit.
 
