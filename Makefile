@@ -312,21 +312,27 @@ check-prove-mutants-fails:
 	@echo "check-prove-mutants-fails: passed, the false property was refuted"
 
 check-vt-mix:
+	@mkdir -p $(CHECKS)
 	CHECK_DB=$(CHECK_FINAL_DB) $(OPENROAD) scripts/check_vt_mix.tcl > $(CHECKS)/vt_mix.log 2>&1; \
 	  status=$$?; grep "check_vt_mix" $(CHECKS)/vt_mix.log; test $$status -eq 0
 
-# The check must reject a copy with every third LVT cell swapped to SLVT
+# The check must reject a copy with 28.5% SLVT logic cells and pass one with 27.5%
 check-vt-mix-fails:
-	@mkdir -p $(CHECKS)/vt_mix
-	CHECK_DB=$(CHECK_FINAL_DB) CHECK_OUTPUT=$(CHECKS)/vt_mix/slvt_heavy.odb $(OPENROAD) scripts/damage_vt_mix.tcl \
-	  > $(CHECKS)/vt_mix/damage.log 2>&1 || { cat $(CHECKS)/vt_mix/damage.log; exit 1; }
-	@grep "damage_vt_mix" $(CHECKS)/vt_mix/damage.log
-	@if CHECK_DB=$(CHECKS)/vt_mix/slvt_heavy.odb $(OPENROAD) scripts/check_vt_mix.tcl > $(CHECKS)/vt_mix/check.log 2>&1; then \
-	  cat $(CHECKS)/vt_mix/check.log; echo "check-vt-mix-fails: FAILED, the SLVT-heavy copy passed"; exit 1; \
-	fi
-	@grep "check_vt_mix: FAIL" $(CHECKS)/vt_mix/check.log
-	@rm -f $(CHECKS)/vt_mix/slvt_heavy.odb
-	@echo "check-vt-mix-fails: passed, the SLVT-heavy copy was rejected"
+	@rm -rf $(CHECKS)/vt_mix && mkdir -p $(CHECKS)/vt_mix
+	@for share in 28.5 27.5; do \
+	  CHECK_DB=$(CHECK_FINAL_DB) CHECK_OUTPUT=$(CHECKS)/vt_mix/slvt_$$share.odb CHECK_SLVT_TARGET=$$share \
+	    $(OPENROAD) scripts/damage_vt_mix.tcl > $(CHECKS)/vt_mix/damage_$$share.log 2>&1 || { cat $(CHECKS)/vt_mix/damage_$$share.log; exit 1; }; \
+	  grep "damage_vt_mix" $(CHECKS)/vt_mix/damage_$$share.log; \
+	  CHECK_DB=$(CHECKS)/vt_mix/slvt_$$share.odb $(OPENROAD) scripts/check_vt_mix.tcl > $(CHECKS)/vt_mix/check_$$share.log 2>&1; \
+	  echo $$? > $(CHECKS)/vt_mix/status_$$share; \
+	  grep -E "check_vt_mix: (SLVT share|FAIL|PASS)" $(CHECKS)/vt_mix/check_$$share.log; \
+	done
+	@test "$$(cat $(CHECKS)/vt_mix/status_28.5)" -ne 0 && grep -q "check_vt_mix: FAIL SLVT share" $(CHECKS)/vt_mix/check_28.5.log || \
+	  { cat $(CHECKS)/vt_mix/check_28.5.log; echo "check-vt-mix-fails: FAILED, the copy at 28.5% was not rejected for its SLVT share"; exit 1; }
+	@test "$$(cat $(CHECKS)/vt_mix/status_27.5)" -eq 0 && grep -q "check_vt_mix: PASS" $(CHECKS)/vt_mix/check_27.5.log || \
+	  { cat $(CHECKS)/vt_mix/check_27.5.log; echo "check-vt-mix-fails: FAILED, the copy at 27.5% was rejected"; exit 1; }
+	@rm -f $(CHECKS)/vt_mix/*.odb
+	@echo "check-vt-mix-fails: passed, the copy at 28.5% was rejected and the one at 27.5% passed"
 
 check-clocks:
 	@mkdir -p $(CHECKS)

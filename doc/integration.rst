@@ -639,7 +639,8 @@ run. The views are built, not committed, so each one always comes from the
 layout beside it. ``make check-views`` loads each view back after the sign-off
 run: the LEF and the Liberty models with a wrapper netlist in OpenROAD and
 OpenSTA, and the netlist, SPEF and handed-off SDC in a timing run per mode and
-corner, which must agree with the sign-off slack within 5 ps.
+corner, which must take the sign-off run's reference registers and agree with
+its slack within 1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -657,15 +658,16 @@ corner, which must agree with the sign-off slack within 5 ps.
    * - SPEF
      - extracted parasitics, one file per corner
    * - SDC
-     - constraints of the func and shift modes, one plain file per mode that
-       loads without the sign-off tool's helper; the port budgets keep their
-       reference register (``-reference_pin``), because a resolved number
-       loses the common clock path credit of 54 to 60 ps on port paths
+     - constraints of the func and shift modes, one plain file per mode and
+       corner that loads without the sign-off tool's helper; the port budgets
+       keep their reference register (``-reference_pin``), because a resolved
+       number loses the common clock path credit of 54 to 60 ps on port paths
 
 The final netlist may hold a few RVT cells: the ECO stage mends the last hold
 misses by swapping cells on the failing paths to their RVT twins, which have
-the same footprint and pins. Load the RVT Liberty and LEF of the kit with the
-LVT and SLVT ones.
+the same footprint and pins. In route-6, 2 of the 65,273 logic cells are RVT
+and 32 are SLVT (0.05%). Load the RVT Liberty and LEF of the kit with the LVT
+and SLVT ones.
 
 To time the shift mode in OpenSTA, read the kit's sequential Liberty without
 the condition ``(ENA) + (!ENA * SE)`` on the clock gates' clock arcs. With
@@ -674,13 +676,15 @@ gate under that condition and leaves every register behind it untimed, which
 reads hold up to 14 ps better than it is. ``make check-views`` reads such
 copies (scripts/check_views_timing.tcl), as the sign-off timing does.
 
-One SDC serves every corner, so each port budget counts from one reference
-register, the one whose clock arrives nearest the mean over SS, TT and FF.
-The sign-off timing takes the register nearest the mean at each corner, and
-the two can differ by several ps. In route-6 the budget of s_axi_wdata[0] at
-SS counts from a clock 8.5 ps later in the handed-off SDC than in sign-off,
-so its input hold reads 8.5 ps better there. Keep that much margin on the
-die's side of the port budgets.
+The register whose clock arrives nearest the mean differs from corner to
+corner, so each SDC names the reference register that the sign-off timing
+takes at its own corner (dit_tile_func_SS.sdc at SS, for example). Time every
+corner with its own file. This closes the gap of a single SDC for all corners,
+which counted the budget of s_axi_wdata[0] at SS from a clock 8.5 ps later
+than sign-off and read its input hold 8.5 ps better. On the route-6 build
+every port delay of the views counts from the same register as in sign-off,
+and the worst setup and hold slacks of the views equal sign-off's in both
+modes at SS, TT and FF, to the 0.001 ps that both record.
 
 Hold inside the tile is the smallest margin that the views carry: the worst
 func hold at FF is +3.7 ps in route-6. Time the tile's internal paths again in

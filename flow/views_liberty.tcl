@@ -13,7 +13,7 @@ foreach lib [concat [cell_libs $lib_vt_list $corner] $macro_libs] {
   read_liberty $lib
 }
 read_db $build_dir/6_final.odb
-read_sdc $views_dir/work/${design_name}_func_model.sdc
+read_sdc $views_dir/work/${design_name}_func_${corner}_model.sdc
 read_spef $views_dir/${design_name}_$corner.spef
 
 # Update the timing before writing the model. On a timer not yet updated, write_timing_model

@@ -124,6 +124,75 @@ def compare(args):
     return failures
 
 
+PORT_DELAY = re.compile(r"(set_(?:input|output)_delay) (-?[\d.]+(?:[eE][-+]?\d+)?) (.*)")
+REFERENCE = re.compile(r" -reference_pin \[get_pins \{([^{}]+)\}\]")
+CLOCK = re.compile(r"-clock \[get_clocks \{([^{}]+)\}\]")
+
+
+def port_delays(path):
+    """Reference register of each port delay, keyed by the command without its value."""
+    delays = {}
+    unread = []
+    text = re.sub(r"\\\n\s*", " ", path.read_text())
+    for line in text.splitlines():
+        line = line.strip()
+        if not line.startswith(("set_input_delay", "set_output_delay")):
+            continue
+        match = PORT_DELAY.fullmatch(line)
+        if not match:
+            unread.append(line)
+            continue
+        command, _, rest = match.groups()
+        reference = REFERENCE.search(rest)
+        key = f"{command} {REFERENCE.sub('', rest)}"
+        delays[key] = reference.group(1) if reference else None
+    return delays, unread
+
+
+def compare_references(args):
+    """Each mode and corner's SDC must count every budget from the register that sign-off took there."""
+    failures = 0
+    for name in args.sdc:
+        path = Path(name)
+        match = re.search(r"_([a-z]+)_([A-Z]+)\.sdc$", path.name)
+        if not match:
+            print(f"check_views: FAIL {name} does not name its mode and corner")
+            failures += 1
+            continue
+        mode, corner = match.groups()
+        signed_path = Path(args.signoff_dir) / "timing" / mode / corner / "effective.sdc"
+        if not path.is_file() or not signed_path.is_file():
+            print(f"check_views: FAIL {path if not path.is_file() else signed_path} is missing")
+            failures += 1
+            continue
+        views, views_unread = port_delays(path)
+        signed, signed_unread = port_delays(signed_path)
+        if not signed:
+            print(f"check_views: FAIL {signed_path} holds no port delay")
+            failures += 1
+            continue
+
+        # Compare port by port, and name the registers of each clock
+        problems = [f"cannot read {line[:100]}" for line in views_unread + signed_unread]
+        problems += [f"{key} is missing" for key in sorted(signed.keys() - views.keys())]
+        problems += [f"{key} is not in sign-off's constraints" for key in sorted(views.keys() - signed.keys())]
+        problems += [f"{key} counts from {views[key]}, sign-off from {signed[key]}"
+                     for key in sorted(signed.keys() & views.keys()) if views[key] != signed[key]]
+        registers = {}
+        for key, reference in views.items():
+            clock = CLOCK.search(key)
+            if reference and clock:
+                registers.setdefault(clock.group(1), set()).add(reference)
+        for clock, references in sorted(registers.items()):
+            print(f"check_views: {mode} {corner} {clock} budgets count from {', '.join(sorted(references))}")
+        print(f"check_views: {mode} {corner}: {len(views)} port delays, {len(problems)} differ from sign-off")
+        for problem in problems[:5]:
+            print(f"check_views: FAIL {mode} {corner}: {problem}")
+        if problems:
+            failures += 1
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -136,9 +205,17 @@ def main():
     timing.add_argument("--corners", nargs="+", required=True)
     timing.add_argument("--tolerance-ps", type=float, default=5.0)
     timing.add_argument("--results", nargs="+", required=True, help="figures of the load-back timing runs")
+    references = commands.add_parser("references", help="compare the reference registers with the sign-off run")
+    references.add_argument("--signoff-dir", required=True, help="folder of the sign-off run")
+    references.add_argument("sdc", nargs="+", help="hand-off SDC files, named DESIGN_MODE_CORNER.sdc")
     args = parser.parse_args()
 
-    failures = check_sdc(args.files) if args.command == "sdc" else compare(args)
+    if args.command == "sdc":
+        failures = check_sdc(args.files)
+    elif args.command == "references":
+        failures = compare_references(args)
+    else:
+        failures = compare(args)
     if failures:
         print(f"check_views: {args.command}: FAIL, {failures} problems")
         return 1

@@ -37,8 +37,8 @@ foreach lib [concat [cell_libs $lib_vt_list $corner] $macro_libs] {
 read_verilog $views_dir/$design_name.v
 link_design $design_name
 
-# Read the hand-off constraints on the netlist and Liberty alone, and fail on any complaint
-set sdc_file $views_dir/${design_name}_$mode.sdc
+# Read the hand-off constraints of this mode and corner on the netlist and Liberty alone, and fail on any complaint
+set sdc_file $views_dir/${design_name}_${mode}_$corner.sdc
 sta::redirect_string_begin
 set status [catch { read_sdc $sdc_file } message]
 set said [sta::redirect_string_end]

@@ -9,35 +9,62 @@ if {![file exists $database]} {
 }
 read_db $database
 set block [ord::get_db_block]
-puts "check_vt_mix: counting instances in $database"
+puts "check_vt_mix: counting placed logic cells in $database"
 
-# Count instances by threshold flavor
-set counts [dict create slvt 0 lvt 0 rvt 0 other 0]
+# Sort instances into macros, fill, taps and logic cells
+# Fill and taps are physical only and would dilute the share about eightfold on a filled database.
+set counts [dict create macro 0 fill 0 tap 0 logic 0 unplaced 0 SLVT 0 LVT 0 RVT 0 unknown 0]
+set unknown_masters {}
 foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {[string match *_SL $master_name]} {
-    dict incr counts slvt
-  } elseif {[string match *_L $master_name]} {
-    dict incr counts lvt
-  } elseif {[string match *_R $master_name]} {
-    dict incr counts rvt
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {[$master isBlock]} {
+    dict incr counts macro
+  } elseif {$type eq "CORE_SPACER"} {
+    dict incr counts fill
+  } elseif {$type eq "CORE_WELLTAP"} {
+    dict incr counts tap
+  } elseif {![$inst isPlaced]} {
+    dict incr counts unplaced
   } else {
-    dict incr counts other
+    dict incr counts logic
+    set master_name [$master getName]
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} $master_name -> tag]} {
+      dict incr counts [dict get {SL SLVT L LVT R RVT} $tag]
+    } else {
+      dict incr counts unknown
+      dict set unknown_masters $master_name 1
+    }
   }
 }
 set total [llength [$block getInsts]]
-if {$total == 0} {
-  puts "check_vt_mix: FAIL the database holds no instances"
+set logic [dict get $counts logic]
+puts "check_vt_mix: $total instances, $logic placed logic cells, [dict get $counts fill] fill, [dict get $counts tap] taps, [dict get $counts macro] macros"
+puts "check_vt_mix: logic cells by threshold: [dict get $counts LVT] LVT, [dict get $counts SLVT] SLVT, [dict get $counts RVT] RVT (ECO hold swaps)"
+
+# Refuse what cannot be counted
+set failed 0
+if {[dict get $counts unplaced]} {
+  puts "check_vt_mix: FAIL [dict get $counts unplaced] logic cells are not placed"
+  set failed 1
+}
+if {[dict get $counts unknown]} {
+  puts "check_vt_mix: FAIL [dict get $counts unknown] logic cells of no known threshold: [lrange [lsort [dict keys $unknown_masters]] 0 9]"
+  set failed 1
+}
+if {$logic == 0} {
+  puts "check_vt_mix: FAIL the database holds no placed logic cells"
   exit 1
 }
 
 # Judge the SLVT share
-set slvt [dict get $counts slvt]
-set share_pct [expr {100.0 * $slvt / $total}]
-puts "check_vt_mix: $total instances, $slvt SLVT, [dict get $counts lvt] LVT, [dict get $counts rvt] RVT (ECO hold swaps and the fill beside them), [dict get $counts other] macros and others"
-puts "check_vt_mix: SLVT share [format %.2f $share_pct]% of instances, limit [format %.2f $limit_pct]%"
+set share_pct [expr {100.0 * [dict get $counts SLVT] / $logic}]
+puts "check_vt_mix: SLVT share [format %.2f $share_pct]% of logic cells, limit [format %.2f $limit_pct]%"
 if {$share_pct > $limit_pct} {
   puts "check_vt_mix: FAIL SLVT share [format %.2f $share_pct]% is over [format %.2f $limit_pct]%"
+  set failed 1
+}
+if {$failed} {
   exit 1
 }
 puts "check_vt_mix: PASS"
