@@ -513,9 +513,9 @@ ignored. Responses are OKAY (0) and SLVERR (2).
 
 A write takes effect at the edge that accepts it. A read issued after the
 write's response returns the new value, in the core-domain registers too. A
-read of any offset not listed below returns 0 with SLVERR, and a write there
-returns SLVERR and has no effect. A write to a read-only register returns OKAY
-and has no effect.
+read of any offset not listed below (0x038 and above) returns 0 with SLVERR,
+and a write there returns SLVERR and has no effect. A write to a read-only
+register returns OKAY and has no effect.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -582,6 +582,38 @@ and has no effect.
      - RO
      - 0
      - orphan gradients drained
+   * - 0x02C
+     - PACK_STALL_CYCLES
+     - RO
+     - 0
+     - core cycles in which pack_out_valid is high and pack_out_ready low
+   * - 0x030
+     - GRAD_STALL_CYCLES
+     - RO
+     - 0
+     - core cycles in which grad_out_valid is high and grad_out_ready low
+   * - 0x034
+     - VERSION
+     - RO
+     - constant
+     - [15:8] major version (1), [7:0] minor version (1), other bits 0
+       (value 0x0000_0101)
+
+PACK_STALL_CYCLES and GRAD_STALL_CYCLES split STALL_CYCLES by output stream.
+A cycle in which both streams stall adds 1 to each of the three counters. The
+counts over any interval of core cycles in which no counter wraps therefore
+satisfy
+
+   max(PACK_STALL_CYCLES, GRAD_STALL_CYCLES) <= STALL_CYCLES <=
+   PACK_STALL_CYCLES + GRAD_STALL_CYCLES.
+
+Each read samples one counter, so compare values that you read while neither
+output stream stalls.
+
+The two stall counters and VERSION were added in release 1.1. Release 1.0
+has no register at 0x02C to 0x034 and answers reads there with 0 and SLVERR,
+and writes with SLVERR. A read of VERSION therefore tells the two releases
+apart.
 
 .. list-table:: STATUS fields
    :header-rows: 1

@@ -796,6 +796,21 @@ fills it to 52% within one point.
        rejects that index
      - ``make equiv-freeze`` proves the module equal to its frozen source
        (7,077 equivalence points, all proven)
+   * - ``dit_counters``, ``dit_regs``, ``dit_tile``
+     - release 1.1: counters 7 (PACK_STALL_CYCLES) and 8 (GRAD_STALL_CYCLES)
+       count the registered stall term of each output stream, and offsets
+       0x02C to 0x034 are decoded, with VERSION (0x0000_0101) at 0x034
+       (Dhahran-DIT interface document, section AXI4-Lite).
+       dit_tile forms the two stall terms apart and takes output_stall as
+       their OR, so STALL_CYCLES keeps its function. No other register, port
+       or cycle count changes
+     - STALL_CYCLES cannot tell which sink holds the tile back, and software
+       needs VERSION to tell release 1.1 from 1.0
+     - a functional ECO on the routed database of release 1.0 (route-6), so
+       the frozen sources still build release 1.0. Synthesis of the patched
+       sources adds exactly 66 flops (two event flops and two 32-bit
+       counters), and every named flop of release 1.0 keeps its name. The
+       four-state reset simulation passes on the patched sources
 
 Open points
 -----------
