@@ -99,6 +99,8 @@ gds: finish
 
 # Sign-off runs even when a project check fails, and either failure fails the target.
 # The hand-off views are built first and loaded back against the sign-off figures after it.
+# Release 1.0 (dit_tile) is built and signed off first, then release 1.1 (dit_tile_eco) as the
+# functional ECO on its routed database (eco/eco.mk).
 SIGNOFF_FLAGS ?= --record
 
 signoff: gds
@@ -109,10 +111,12 @@ signoff: gds
 	done; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory check-views check-views-fails || failed="$$failed check-views"; \
+	$(MAKE) --no-print-directory eco-signoff || failed="$$failed release-1.1"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: passed"
 
 include flow/views.mk
+include eco/eco.mk
 
 # --------------------------------------------------------------------------
 # Flow checks

@@ -39,6 +39,9 @@ step "model self-test" python3 model/test_dit_model.py
 step "generated cases match the model" python3 model/make_cases.py --check
 step "signoff lock, design, bench, coverage, mutants" signoff_partial build/ci/signoff_function.log \
     signoff run signoff/dit_tile.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_function
+step "release 1.1 patched copy" make --no-print-directory eco-unchanged
+step "signoff lock, design, bench of release 1.1" signoff_partial build/ci/signoff_eco.log \
+    signoff run signoff/dit_tile_eco.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_eco
 step "flow through global placement and its checks" make --no-print-directory ci-flow
 step "signoff early on the placed database" signoff_partial build/ci/signoff_early.log \
     signoff run signoff/dit_tile.toml --early build/dit_tile/5_place.odb -j "$jobs"
