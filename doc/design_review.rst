@@ -178,3 +178,73 @@ tracks, and the macro IR drop (about 10 mV, estimate, under the 3% limit).
 The runs stalls and axi cover no single row. They check flow control on all
 four streams under random stalls and the register rules of the Dhahran-DIT
 interface document.
+
+Release 1.1
+-----------
+
+The plan of release 1.1, the per-stream stall counters and VERSION as a
+functional ECO on release 1.0's routed database, was reviewed in the same way
+against the release 1.0 sources. It found the five faults E1 to E5. The
+covering items are make targets, sign-off checks of the dit_tile_eco
+configuration and the run record eco-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 35 12
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A patch that rebuilds only the event, counter and read-data registers
+       leaves s_axi_rresp[1] and s_axi_bresp[1] on the 1.0 decode, so a read
+       of 0x02C returns the count with SLVERR.
+     - high
+     - The changed registers are found by proving every register's next
+       state against release 1.0 (eco/cones.tcl). It finds 66 new registers
+       and 34 changed ones, the two response registers among them, and the
+       patch step refuses any changed register that its terms do not cover.
+     - stall_counters (RTL and gate simulation), ``make eco-cones``,
+       ``make eco-patch-fails``, sign-off equiv
+   * - E2
+     - The chains are consecutive pieces of one serpentine. Splicing the new
+       flops into all 16 adds hops of about 150 um across clock leaves, and
+       chain balance fails.
+     - high
+     - The new flops follow a counter flop of their own clock leaf in the
+       serpentine, and the 15 cut points move along it, to 13 chains of 1,154
+       flops and 3 of 1,153.
+     - ``make eco-checks`` (chain tracer, balance, scan shift simulation),
+       shift hold at FF
+   * - E3
+     - Resynthesis reads the ready ports, so a copied gate joins the port net
+       ahead of its input buffer and a long branch is added to grad_out_ready,
+       the tile's worst setup path.
+     - high
+     - Port leaves of the copied cones are taken behind the input and hold
+       buffers, and the stall gates and event flops are placed at the base's
+       STALL_CYCLES term, which reads the same nets.
+     - sign-off electrical (port buffers), ``make eco-leaves`` (setup of the
+       grad_out_ready and pack_out_ready paths before and after)
+   * - E4
+     - Replacing the s_axi_rdata cones removes base cells, which frozen
+       placement reports, and drops the repair of the tile's tightest hold
+       path into s_axi_rdata[0].
+     - medium
+     - The patch is additive: the read terms are ORed and the error masks
+       ANDed ahead of the changed registers' D pins, and no base cell is
+       removed or moved.
+     - sign-off frozen (placement, no except for removed cells), goals
+       cells_removed and cells_moved, func hold at FF
+   * - E5
+     - About 66 new sinks on the counters' leaves make them later and slower,
+       and an incremental route moves neighbouring wires and clock trunks.
+     - medium
+     - No leaf takes more sinks than the largest leaf of the release 1.0 tree
+       (20). Only the new and changed nets are routed, every other net being
+       held as fixed wires (flow/eco_route.tcl), and the leaf latencies are
+       compared before and after.
+     - ``make eco-leaves``, sign-off clocks (clock-pin slew), goal
+       nets_rerouted

@@ -59,9 +59,8 @@ eco-patch: eco-cones
 
 # Route the new and changed nets alone; the result is the routed database of the stages below
 eco-route: eco-patch
-	$(call run_eco_stage,7_5_route,$(ECO_BUILD)/6_4_route.odb,$(ECO_BUILD)/7_4_patch.odb $(ECO_BUILD)/eco_nets.txt flow/eco_route.tcl $(FLOW_COMMON),\
-	  FLOW_BUILD_DIR=$(ECO_BUILD) ECO_ROUTE_DB=$(ECO_BUILD)/7_4_patch.odb ECO_ROUTE_NETS=$(ECO_BUILD)/eco_nets.txt \
-	  ECO_ROUTE_OUT=$(ECO_BUILD)/6_4_route.odb ECO_ROUTE_THREADS=$(ECO_THREADS) $(OPENROAD) flow/eco_route.tcl)
+	$(call run_eco_stage,7_5_route,$(ECO_BUILD)/6_4_route.odb,$(ECO_BUILD)/7_4_patch.odb $(ECO_BUILD)/eco_nets.txt flow/eco_route.tcl flow/eco_route.sh flow/eco_pin_nets.tcl $(FLOW_COMMON),\
+	  FLOW_BUILD_DIR=$(ECO_BUILD) bash flow/eco_route.sh $(ECO_BUILD)/7_4_patch.odb $(ECO_BUILD)/eco_nets.txt $(ECO_BUILD)/6_4_route.odb $(ECO_THREADS))
 
 # Repair, fill and GDS by release 1.0's own stages, in the ECO's build folder
 eco_mode_steps = (for step in extract repair check; do FLOW_BUILD_DIR=$(ECO_BUILD) ECO_MODE=$(1) ECO_STEP=$$step $(OPENROAD) flow/eco.tcl || exit 1; done)
@@ -133,7 +132,8 @@ eco-checks:
 	if [ -n "$$failed" ]; then echo "eco-checks: FAILED:$$failed"; exit 1; fi; \
 	echo "eco-checks: passed"
 
-# Leaf latency and slew of the clock leaves that took new flops, before and after
+# Leaf latency and slew of the clock leaves that took new flops, and the setup of the ready port
+# paths, before and after
 eco-leaves: eco-finish
 	@mkdir -p $(ECO_CHECKS)/leaves
 	@grep "clock nets:" $(ECO_BUILD)/7_4_patch.log | sed 's/.*clock nets: //' | tr ' ' '\n' > $(ECO_CHECKS)/leaves/list.txt
@@ -148,6 +148,14 @@ eco-leaves: eco-finish
 	@join $(ECO_CHECKS)/leaves/base.sorted $(ECO_CHECKS)/leaves/eco.sorted | \
 	  awk 'BEGIN { print "leaf sinks latest_ps slew_ps (release 1.0 -> 1.1)" } \
 	    { printf "%s %d -> %d, %.2f -> %.2f (%+.2f), %.2f -> %.2f\n", $$1, $$2, $$6, $$4, $$8, $$8 - $$4, $$5, $$9 }' | tee $(ECO_CHECKS)/leaves/compare.txt
+	@for side in base eco; do \
+	  if [ $$side = base ]; then folder=$(ECO_BASE); else folder=$(ECO_BUILD); fi; \
+	  PORTS_DB=$$folder/6_final.odb PORTS_SPEF=$$folder/6_final.spef PORTS_OUTPUT=$(ECO_CHECKS)/leaves/ports_$$side.txt \
+	    $(OPENROAD) eco/port_paths.tcl > $(ECO_CHECKS)/leaves/ports_$$side.log 2>&1 || \
+	    { tail -n 5 $(ECO_CHECKS)/leaves/ports_$$side.log; echo "eco-leaves: FAILED, port paths of $$side"; exit 1; }; \
+	done
+	@paste $(ECO_CHECKS)/leaves/ports_base.txt $(ECO_CHECKS)/leaves/ports_eco.txt | grep -v '^#' | \
+	  awk '{ printf "port %s worst setup %.2f -> %.2f ps (%+.2f)\n", $$1, $$2, $$5, $$5 - $$2 }' | tee -a $(ECO_CHECKS)/leaves/compare.txt
 
 # --------------------------------------------------------------------------
 # Sign-off of release 1.1: views, own checks, the sign-off run and the views' load-back

@@ -430,7 +430,7 @@ proc next_hop {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend found [list si $iterm $net]
+        lappend found [list si $iterm $net $first]
       } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         lappend pending [list [[$inst findITerm Y] getNet] [expr {$first eq "" ? $iterm : $first}]]
       }
@@ -537,6 +537,18 @@ dict for {leaf_name group} $leaf_groups {
   }
   set position [lsearch -exact $serpentine $anchor]
   set serpentine [linsert $serpentine [expr {$position + 1}] {*}$ordered]
+
+  # Splice them in at the anchor's QN, ahead of any buffers of its old hop, which then start
+  # from the last new flop
+  set anchor_net [[$anchor findITerm QN] getNet]
+  lassign [lindex [next_hop $anchor_net] 0] kind object hop_net first
+  set hop_start [expr {$first ne "" ? $first : $object}]
+  connect $hop_start [[[lindex $ordered end] findITerm QN] getNet]
+  set previous_net $anchor_net
+  foreach flop $ordered {
+    connect [$flop findITerm SI] $previous_net
+    set previous_net [[$flop findITerm QN] getNet]
+  }
   puts "eco_patch: [llength $ordered] new flops follow [$anchor getName] on $leaf_name"
 }
 
@@ -556,11 +568,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 # Find every hop before rewiring
 set hop_of [dict create]
 foreach flop $serpentine {
-  if {[dict exists $is_new [$flop getName]]} {
-    dict set hop_of [$flop getName] [[$flop findITerm QN] getNet]
-  } else {
-    dict set hop_of [$flop getName] [flop_hop $flop]
-  }
+  dict set hop_of [$flop getName] [flop_hop $flop]
 }
 
 # Wire the chains as cut
@@ -613,6 +621,93 @@ foreach chain $chains {
 close $channel
 
 # Connect supplies of the new cells
+global_connect
+
+# Buffer the new loads of base nets
+# A register output or port net of the base that feeds many copied gates gets one new buffer, so
+# that it takes a single new load and its own timing barely moves.
+set fanout_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set buffered 0
+dict for {name net} $changed_nets {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver [net_driver $net]
+  if {$driver ne "" && [dict exists $is_new [[$driver getInst] getName]]} continue
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $is_new [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] ni {SI SE CLK}} {
+      lappend new_loads $iterm
+    }
+  }
+  if {[llength $new_loads] < 4} continue
+  set buffer [odb::dbInst_create $block $fanout_buffer "eco_fanout_$buffered"]
+  set output_net [odb::dbNet_create $block "eco_fanout_${buffered}_net"]
+  connect [$buffer findITerm A] $net
+  connect [$buffer findITerm Y] $output_net
+  set xs {}
+  set ys {}
+  foreach iterm $new_loads {
+    connect $iterm $output_net
+    lassign [pin_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  dict set is_new [$buffer getName] 1
+  incr buffered
+}
+puts "eco_patch: $buffered base nets feed their new loads through a new buffer"
+
+# Repair slew and capacitance on the nets among new cells alone
+# Every base cell and every net with a base pin is dont_touch, so the repair buffers only new nets.
+set ::clock_tree_built 1
+read_sdc constraints/$design_name.func.sdc
+set before_repair [llength [$block getInsts]]
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new [$inst getName]]} {
+    set_dont_touch [get_cells -quiet [$inst getName]]
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set base_pin 0
+  foreach iterm [$net getITerms] {
+    if {![dict exists $is_new [[$iterm getInst] getName]]} {
+      set base_pin 1
+      break
+    }
+  }
+  if {$base_pin || [llength [$net getBTerms]]} {
+    set_dont_touch [get_nets -quiet [$net getName]]
+  }
+}
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+set repair_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $base_status [$inst getName]] && ![dict exists $is_new [$inst getName]]} {
+    lappend repair_cells $inst
+    dict set is_new [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      if {[set net [$iterm getNet]] ne "NULL" && ![$net isSpecial]} {
+        touch $net
+      }
+    }
+  }
+}
+lappend new_cells {*}$repair_cells
+puts "eco_patch: repair added [llength $repair_cells] buffers"
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new [$inst getName]] && [$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name status} $base_status {
+  [$block findInst $name] setPlacementStatus $status
+}
+check_placement -verbose
 global_connect
 
 # Remove the wires of the changed base nets and list every net to route

@@ -135,3 +135,12 @@ sign-off tool writes it with ``signoff run --record`` (last from route-6).
      - 0
      - 0 (46,635 stock markers, 94 of 468 windows)
      - 12,358 cells, 12,792 macros, core 42,646
+   * - :doc:`eco-3`
+     - 0012b03 and later, on route-6's database (base rebuilt equal from a clean clone)
+     - release 1.1 patch placed, clocked and stitched; route of the patch not clean (0 router violations, 49 to 61 rule markers against held nets)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 415 new cells and 8 buffers, no base cell moved

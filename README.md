@@ -27,6 +27,15 @@ release commit 8003142 (route-5, not signed off) is superseded. Figures that
 rest on the SRAMs' single typical view are estimates. The cycle limits scale
 as 8 / PE count, so at 6 PEs they are 12,800 and 24,000 cycles.
 
+**Release 1.1 is open and not signed off.** It adds PACK_STALL_CYCLES
+(0x02C), GRAD_STALL_CYCLES (0x030) and VERSION (0x034) as a functional ECO on
+release 1.0's final database (eco/, runs/eco-3). Its RTL and test patches, the
+proof of which registers changed, and the patch on the database with no base
+cell moved are done. The route of the patch with every other net held is not
+clean yet, so release 1.1 has no final database, and `make signoff` fails in
+its release 1.1 part. The figures in the table below are release 1.0's,
+from route-6 (commit 5a7a98b).
+
 | target | limit | measured | run |
 |---|---|---|---|
 | setup in every mode and corner | 1.111 ns at SS, no negative slack | +24.9 ps worst (func SS, port path grad_out_ready); shift +3.54 ns | route-6 |
@@ -45,7 +54,7 @@ as 8 / PE count, so at 6 PEs they are 12,800 and 24,000 cycles.
 | mutants | 85% of 30, 70% of 20 in control logic | 100% and 80%; survivors listed below | route-6 |
 | scan | 16 balanced chains, flushed | 16 chains of 1,149 to 1,150 flops, all flushed | route-6 own checks |
 | four-state reset | no control output unknown after reset | passed, 48,811 checks over 3,767 cycles | route-6 own checks |
-| hand-off views | loaded back, timing within a few ps of sign-off | every view loaded; func within 1.3 ps, shift setup equal, shift hold within 2.9 ps (bar 5 ps) | route-6 check-views |
+| hand-off views | loaded back, timing agrees with sign-off | every view loaded; with one SDC per mode and corner, every setup and hold figure equals sign-off's to 0.001 ps (bar 1 ps) | route-6 build, check-views |
 
 The release run, `signoff run signoff/dit_tile.toml --release` on route-6's
 build, reads SIGNOFF PASS with 29 checks passed, among them the comparison
@@ -78,8 +87,28 @@ Closed, each in route-6 unless named:
   registers behind the gates untimed in shift mode.
 - The tile is flat, so no flat timing across a hierarchy is needed: every path
   is timed on the one netlist with its own extraction.
+- The handed-off SDC is one file per mode and corner, each naming the
+  reference registers that sign-off takes at that corner, which closes the
+  8.5 ps gap of a single SDC at s_axi_wdata[0]; check-views holds the views to
+  sign-off within 1 ps (route-6 build).
+- The Vt mix check counts placed logic cells, without fill and taps (SLVT
+  0.05% of 65,273 in route-6), and rejects a copy at 28.5%.
+- Release 1.1, done so far (runs/eco-3): the RTL patch (eco/1_rtl.patch) and
+  the test patch (eco/2_bench.patch, run stall_counters); on the patched copy
+  all 12 runs pass, coverage 99.56% / 99.34% and mutants 30 of 30 and 16 of
+  20, as in release 1.0; the four-state run and the freeze equivalence pass,
+  and only dit_counters, dit_regs and dit_tile differ from release 1.0. The
+  register comparison finds 66 new and 34 changed registers, and the patch
+  places its cells with no base cell moved or removed (sign-off frozen).
 
 Open and known weaknesses:
+- Release 1.1 is not signed off. The route of its 552 new and changed nets
+  with every other net held as fixed wires (flow/eco_route.tcl) ends with 0
+  router violations but with end-of-line and corner spacing markers against
+  held nets, which grow as held nets are released (runs/eco-3). The cause of
+  DRT-1231 on the routed tile is found (wires broken at worker boundaries over
+  SE pins) but not yet used in a route of the patch. The plan's fallback, a
+  full-flow build of the patched RTL, was not run.
 - The ECO stage's fallback, a hold buffer with an in-place reroute, never
   routed clean in four tries (179, 1,130, 6 and 8 violations, runs/eco-1 and
   runs/route-5). It runs only where threshold swaps fall short, and then its
@@ -95,13 +124,6 @@ Open and known weaknesses:
   that run beside a bus, since it has no coupling; the 35% reserve covers it.
 - The handed-off SDC keeps `-reference_pin` on the port budgets rather than
   resolved numbers, which would lose 54 to 60 ps of common clock path credit.
-  One SDC serves every corner, so it names one reference register, the one
-  nearest the mean clock arrival over SS, TT and FF, while sign-off takes the
-  register nearest the mean at each corner. At SS the two registers' clocks
-  differ by 8.5 ps, so the view timing reads the port path from
-  s_axi_wdata[0] 8.5 ps better in hold than sign-off. Its worst shift hold is
-  then an internal path, 2.9 ps above sign-off's at SS and 2.5 ps at TT, within
-  the 5 ps bar. Per-corner SDC would remove the gap and is not built.
 - Sign-off's DRC runs its 258 rules on 94 of the die's 468 windows, as the
   tool draws them. On route-6's build the sign-off draw and two more
   (`signoff run ... --only drc --seed 2` and `--seed 3`) passed; windows that
@@ -114,6 +136,8 @@ Open and known weaknesses:
 The test command is `make ci` (what `.ci/run` calls). It runs the model's
 self-test, checks the generated cases against the model, runs
 `signoff run signoff/dit_tile.toml --only lock,design,bench,coverage,mutants`,
+builds release 1.1's patched copy and runs
+`signoff run signoff/dit_tile_eco.toml --only lock,design,bench` on it,
 takes the flow through placement with the floorplan and constraint checks,
 and runs `signoff run --early` on the placed database.
 
@@ -124,9 +148,12 @@ and runs `signoff run --early` on the placed database.
 | `make unit` | the processing-element unit test |
 | `make place` | synthesis, floorplan, scan, power grid and placement into build/dit_tile/ |
 | `make gds` | the whole flow: clock tree, shift-mode repair, global and detailed route, ECO stage, fill and GDS |
-| `make views` | the hand-off views into build/dit_tile/views/: GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, plain SDC per mode |
+| `make views` | the hand-off views into build/dit_tile/views/: GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, plain SDC per mode and corner |
 | `make own-checks` | the project's own checks, each with its failing case (below) |
-| `make signoff` | `make gds`, `make views`, the own checks, `signoff run signoff/dit_tile.toml --record`, then `make check-views` |
+| `make signoff` | `make gds`, `make views`, the own checks, `signoff run signoff/dit_tile.toml --record`, `make check-views`, then `make eco-signoff` for release 1.1 |
+| `make eco-cones` | release 1.1: the patched copy in build/eco, its synthesis, and the registers that changed against release 1.0 |
+| `make eco-patch` | release 1.1: the patch on release 1.0's final database, placed, clocked and stitched |
+| `make eco-signoff` | release 1.1: route, repair, fill, GDS, views, `make eco-checks`, `make eco-leaves` and `signoff run signoff/dit_tile_eco.toml` |
 | `make ci-flow` | `make place` plus the floorplan, constraint and withdrawn-macro checks |
 
 One `make signoff` from a fresh clone rebuilds every result from the
@@ -159,5 +186,6 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
 | constraints/ | SDC for the func and shift modes |
 | flow/ | one Tcl script per flow stage, the hand-off views, and the settings by stage |
 | scripts/ | CI steps, the bench runner and the project's own checks |
-| signoff/ | the sign-off configuration and the specification's locked limits |
+| signoff/ | the sign-off configurations of release 1.0 (dit_tile) and release 1.1 (dit_tile_eco), and the specification's locked limits |
+| eco/ | release 1.1: the RTL and test patches, the patch terms and the ECO scripts |
 | runs/ | the run table and a record of each run that decided something |
