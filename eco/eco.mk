@@ -57,10 +57,10 @@ eco-patch: eco-cones
 	  ECO_BASE_DB=$(ECO_BASE)/6_final.odb ECO_REGISTERS=$(ECO_BUILD)/registers.txt ECO_NEW_CONES=$(ECO_BUILD)/new_cones.json \
 	  ECO_TERMS_CONES=$(ECO_BUILD)/terms_cones.json ECO_OUTPUT=$(ECO_BUILD)/7_4_patch.odb $(OPENROAD) eco/patch.tcl)
 
-# Route the new and changed nets alone; the result is the routed database of the stages below
+# Route the new and changed nets among the existing wires, with the release route's breaks joined
 eco-route: eco-patch
-	$(call run_eco_stage,7_5_route,$(ECO_BUILD)/6_4_route.odb,$(ECO_BUILD)/7_4_patch.odb $(ECO_BUILD)/eco_nets.txt flow/eco_route.tcl flow/eco_route.sh flow/eco_pin_nets.tcl $(FLOW_COMMON),\
-	  FLOW_BUILD_DIR=$(ECO_BUILD) bash flow/eco_route.sh $(ECO_BUILD)/7_4_patch.odb $(ECO_BUILD)/eco_nets.txt $(ECO_BUILD)/6_4_route.odb $(ECO_THREADS))
+	$(call run_eco_stage,7_5_route,$(ECO_BUILD)/6_4_route.odb,$(ECO_BUILD)/7_4_patch.odb eco/route.tcl $(FLOW_COMMON),\
+	  ECO_ROUTE_INPUT=$(ECO_BUILD)/7_4_patch.odb ECO_ROUTE_OUTPUT=$(ECO_BUILD)/6_4_route.odb $(OPENROAD) eco/route.tcl)
 
 # Repair, fill and GDS by release 1.0's own stages, in the ECO's build folder
 eco_mode_steps = (for step in extract repair check; do FLOW_BUILD_DIR=$(ECO_BUILD) ECO_MODE=$(1) ECO_STEP=$$step $(OPENROAD) flow/eco.tcl || exit 1; done)
