@@ -186,7 +186,10 @@ The plan of release 1.1, the per-stream stall counters and VERSION as a
 functional ECO on release 1.0's routed database, was reviewed in the same way
 against the release 1.0 sources. It found the five faults E1 to E5. The
 covering items are make targets, sign-off checks of the dit_tile_eco
-configuration and the run record eco-3.
+configuration and the run record eco-3. Release 1.1 has no final database
+yet, so only the items that run on the RTL, the netlists and the patched
+database have run: stall_counters, eco-cones, eco-patch-fails, frozen and the
+goals. The rows stay open until the rest run on the final database.
 
 .. list-table::
    :header-rows: 1
@@ -243,8 +246,8 @@ configuration and the run record eco-3.
        and an incremental route moves neighbouring wires and clock trunks.
      - medium
      - No leaf takes more sinks than the largest leaf of the release 1.0 tree
-       (20). Only the new and changed nets are routed, every other net being
-       held as fixed wires (flow/eco_route.tcl), and the leaf latencies are
-       compared before and after.
+       (20), the new and changed nets are routed among the existing wires
+       once the release route's broken wires are joined, and the leaf
+       latencies are compared before and after.
      - ``make eco-leaves``, sign-off clocks (clock-pin slew), goal
        nets_rerouted

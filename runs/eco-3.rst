@@ -4,9 +4,11 @@ eco-3: release 1.1 as a functional ECO on release 1.0's database
 Release 1.1 adds PACK_STALL_CYCLES, GRAD_STALL_CYCLES and VERSION (plan
 section "Release 1.1: per-stream stall counters, as a functional ECO") as a
 patch on release 1.0's final database. This run built the patch stages of
-eco/eco.mk on route-6's build and tried to route the patch with the rest of
-the layout held. The patch stages work. The route of the patch is not clean
-yet, so release 1.1 has no final database and is not signed off.
+eco/eco.mk on route-6's build and routed the patch. The patch stages work,
+and the patch routes with 0 violations once the release route's broken wires
+are joined. Timing of the new logic is not closed (setup -222.1 ps, hold
+-35.3 ps in func mode at the ECO's first extraction), so release 1.1 has no
+final database and is not signed off.
 
 The base
 --------
@@ -113,21 +115,22 @@ part: the rerun computes the same 6,982 access points as the release route.
 
 A second trap: drt::check_drc keeps the design that it read, and a later
 detailed_route in the same session routes that design. flow/eco_route.tcl
-therefore checks and routes in sessions of its own.
+therefore checked and routed in sessions of its own.
 
 Routing the patch with the rest held
 ------------------------------------
 
-flow/eco_route.tcl holds every unlisted net as special wires in a scratch
+The held-net route (flow/eco_route.tcl of commit f973771, removed since)
+held every unlisted net as special wires in a scratch
 session, so that no worker takes it up and no break reaches a worker's net
-list, routes the listed nets globally and in detail, copies their wires into
-an untouched copy of the input and checks that no other net's wiring changed.
-On a test case of 66 flops, their gates and 10 hold buffers (98 nets, then 136
+list, routed the listed nets globally and in detail, copied their wires into
+an untouched copy of the input and checked that no other net's wiring
+changed. On a test case of 66 flops, their gates and 10 hold buffers (98 nets, then 136
 with the held nets that a rule check named) it routed with 0 violations, and
 only the listed nets changed.
 
-On the patch itself it has not closed. flow/eco_route.sh adds to the list
-each held net that a failing attempt names:
+On the patch itself it did not close. Its wrapper added to the list each
+held net that a failing attempt named:
 
 .. list-table::
    :header-rows: 1
@@ -160,19 +163,75 @@ back. The same rule check also finds 413 markers among untouched base nets
 that sign-off's DRC passed in route-6, so its markers are not a sign-off
 verdict either; sign-off's drc and routing checks are.
 
-Figures of the routed patch
----------------------------
+Route of the patch with the breaks joined
+-----------------------------------------
 
-FILLED-IN-BELOW
+eco/route.tcl joins, on every net of the patched database, two collinear
+two-point segments of one layer that meet on a worker boundary, which keeps
+every shape where it is: 43 breaks on 39 nets. A global route and a detailed
+route of the tile then route the nets without wires among the existing ones::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 50% with 3 violations.
+       Completing 100% with 0 violations.
+   [INFO DRT-0199]   Number of violations = 0.
+
+No DRT-1231 was raised, and the route took about 11 minutes on 8 threads. It
+was run by hand on the patched database with the script's first version,
+which differs from eco/route.tcl only in its messages and in the final check
+that fails the stage on a violation. How
+many untouched nets the router changed on the way was not counted before the
+session ended; sign-off's nets_rerouted gives it once release 1.1 reaches
+sign-off.
+
+Timing after the route
+----------------------
+
+Release 1.0's repair stage (flow/eco.tcl), run in the ECO's build folder,
+extracted the routed patch and read, in func mode at SS::
+
+   eco: func mode, setup -222.1 ps, hold -35.3 ps, 6 slew and 0 capacitance misses
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss
+     - path
+     - cause
+   * - setup -222.1 ps
+     - u_counters.count_event[7]_reg to counter_values[255]_reg, through the
+       16-stage carry chain of the copied incrementer
+     - the event flop stands at the STALL_CYCLES term, far from the counter
+       cells, and its QN drives 24.4 fF at a 238 ps slew, so the clock to
+       output takes 167 ps; the chain then takes about 1,070 ps
+   * - hold -30.5 and -4.7 ps
+     - pack_out_ready and grad_out_ready to the event flops' D pins
+     - the stall gates read the nets behind the input buffers, as E3 asks,
+       and the short path to the new flops has no delay cell
+   * - hold -1.4 ps
+     - a scan hop into u_operand_steer chunk[73]_reg/SI
+     - a hop that the cut points moved
+   * - slew 320.4 to 324.1 ps on 6 pins
+     - the counters' copied carry gates and one scan input
+     - within 1.3% of the 320 ps limit
+
+The repair stage swaps cells for hold and otherwise inserts buffers and
+reroutes in place, and it repairs no setup. The next step is in the patch:
+time the new logic before routing, with the event flops beside the counters
+and their gates at the STALL_CYCLES term, repair setup and hold on the nets
+among new cells, and route again.
 
 What stays open
 ---------------
 
-- A clean route of the patch with the other nets held. The two causes above
-  are found; the route itself is open, and with it the ECO's repair, fill,
-  GDS, views, own checks and sign-off (dit_tile_eco).
+- Timing of the new logic (setup -222.1 ps, hold -35.3 ps), and with it the
+  ECO's repair, fill, GDS, views, own checks and sign-off (dit_tile_eco).
+- Holding every untouched net exactly: the held-net route did not converge,
+  and the route with the breaks joined lets the router touch other nets.
 - The plan's fallback, release 1.1 built by the full flow from the patched
   RTL, was not run.
 - The ECO stage's hold-buffer fallback of release 1.0 still reroutes in
-  place. It was not switched to flow/eco_route.tcl, because that method has
-  not closed a route of this size yet, and release 1.0's scripts stay frozen.
+  place. It was not switched to the held-net route, because that method did
+  not close a route of this size, and release 1.0's scripts stay frozen.
+  Joining the breaks, as eco/route.tcl does, is the likely fix for it too,
+  and was not tried there.
