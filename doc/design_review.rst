@@ -227,8 +227,9 @@ goals. The rows stay open until the rest run on the final database.
        the tile's worst setup path.
      - high
      - Port leaves of the copied cones are taken behind the input and hold
-       buffers, and the stall gates and event flops are placed at the base's
-       STALL_CYCLES term, which reads the same nets.
+       buffers, and the stall gates are placed at the base's STALL_CYCLES
+       term, which reads the same nets. The event flops go beside the
+       counters, whose carry chains they start.
      - sign-off electrical (port buffers), ``make eco-leaves`` (setup of the
        grad_out_ready and pack_out_ready paths before and after)
    * - E4

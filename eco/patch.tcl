@@ -278,13 +278,14 @@ foreach inst $new_cells {
 }
 set location [dict create]
 
-# Put the stall event flops and their gates at the base's STALL_CYCLES term, which reads the same
-# nets behind the ready port buffers, so that only short branches join the ready port paths.
+# Put the stall gates at the base's STALL_CYCLES term, which reads the same nets behind the ready
+# port buffers, so that only short branches join the ready port paths. The event flops go beside
+# the counters that they feed, since their outputs start the incrementers' carry chains.
 set stall_term [net_driver [[[find_inst u_counters.count_event\[3\]_reg] findITerm D] getNet]]
 set anchored [dict create]
 set pending {}
 foreach name {u_counters.count_event[7]_reg u_counters.count_event[8]_reg} {
-  lappend pending [find_inst $name]
+  lappend pending [[net_driver [[[find_inst $name] findITerm D] getNet]] getInst]
 }
 while {[llength $pending]} {
   set inst [lindex $pending 0]
@@ -300,8 +301,9 @@ while {[llength $pending]} {
     }
   }
 }
-puts "eco_patch: [dict size $anchored] cells placed at the STALL_CYCLES term [[$stall_term getInst] getName]"
+puts "eco_patch: [dict size $anchored] stall gates placed at the STALL_CYCLES term [[$stall_term getInst] getName]"
 
+set placement_net_limit 16
 for {set pass 0} {$pass < 20} {incr pass} {
   foreach inst $new_cells {
     if {[dict exists $anchored [$inst getName]]} continue
@@ -309,7 +311,8 @@ for {set pass 0} {$pass < 20} {incr pass} {
     set ys {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      # A wide net, such as the core reset, says nothing about where the cell belongs
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getITermCount] > $placement_net_limit} continue
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
         if {$other_inst eq $inst} continue
@@ -684,6 +687,15 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+
+# Repair setup on the same nets
+# The copied incrementers' carry chains start at the event flops and cross 16 gates, which their
+# placement among free sites makes slower than the base counters'.
+estimate_parasitics -placement
+if {[catch {repair_timing -setup -setup_margin 30 -skip_gate_cloning} message]} {
+  puts "eco_patch: setup repair stopped: $message"
+}
+report_checks -path_delay max -group_path_count 1 -format end -digits 1
 set repair_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $base_status [$inst getName]] && ![dict exists $is_new [$inst getName]]} {
@@ -697,7 +709,7 @@ foreach inst [$block getInsts] {
   }
 }
 lappend new_cells {*}$repair_cells
-puts "eco_patch: repair added [llength $repair_cells] buffers"
+puts "eco_patch: repair added [llength $repair_cells] cells"
 foreach inst [$block getInsts] {
   if {![dict exists $is_new [$inst getName]] && [$inst isPlaced]} {
     $inst setPlacementStatus LOCKED

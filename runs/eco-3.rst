@@ -6,9 +6,9 @@ section "Release 1.1: per-stream stall counters, as a functional ECO") as a
 patch on release 1.0's final database. This run built the patch stages of
 eco/eco.mk on route-6's build and routed the patch. The patch stages work,
 and the patch routes with 0 violations once the release route's broken wires
-are joined. Timing of the new logic is not closed (setup -222.1 ps, hold
--35.3 ps in func mode at the ECO's first extraction), so release 1.1 has no
-final database and is not signed off.
+are joined. Timing of the new logic is not closed (setup -19.8 ps, hold
+-1.1 ps in func mode at SS on the last form of the patch), so release 1.1 has
+no final database and is not signed off.
 
 The base
 --------
@@ -47,7 +47,8 @@ register that its terms do not cover.
 The patch
 ---------
 
-eco/patch.tcl, on route-6's 6_final.odb with its 474,698 fill cells removed:
+eco/patch.tcl, on route-6's 6_final.odb with its 474,698 fill cells removed,
+in its final form:
 
 .. list-table::
    :header-rows: 1
@@ -62,18 +63,20 @@ eco/patch.tcl, on route-6's 6_final.odb with its 474,698 fill cells removed:
      - 121
    * - OR and AND gates ahead of the 34 changed D pins
      - 34
-   * - fan-out buffer on a base net, and repair buffers on new nets
-     - 1 and 7
+   * - fan-out buffer on a base net, and slew and setup repair on new nets
+     - 1, and 29 (buffers, with 4 cells resized)
+   * - cells added in all, against the goal of 450
+     - 445
    * - base cells moved or removed
-     - 0 (sign-off frozen: placement, pins, pin_order and outline pass)
+     - 0
    * - largest legalization move of a new cell
-     - 12.9 um (the six cells at the STALL_CYCLES term)
+     - 17.4 um
    * - clock leaves that took new flops, sinks before and after
-     - 7 leaves, e.g. clknet_leaf_136_clk_regs 3 to 20, clknet_leaf_142_clk_regs 9 to 20
+     - 10 leaves, from 3 to 17 on clknet_leaf_136_clk_regs and up to 20 on three others
    * - scan chains
      - 13 of 1,154 flops and 3 of 1,153, 45 scan pins rewired
    * - nets to route
-     - 552, of which 129 base nets with wires
+     - 582, of which 137 base nets with wires
 
 ``signoff run --only lock,frozen,goals`` on the patched database passed lock,
 placement, pins, pin_order, outline and, with the 66 new flops under
@@ -81,13 +84,49 @@ placement, pins, pin_order, outline and, with the 66 new flops under
 cells_removed 0, cells_moved 0 and nets_rerouted 133 before the buffers were
 added.
 
-The first route of the patch showed the slew of the copied logic: after
-extraction, func mode read setup -278.7 ps, hold -41.2 ps and 42 slew misses,
-the worst 472 ps on the inputs of the read terms, whose decode nets drove up
-to 32 gates, and 370 ps on a scan hop. The patch step now feeds a base net's
-new loads through one buffer, repairs slew on the nets among new cells alone,
-and splices new flops in at the anchor's QN ahead of the buffers of its old
-hop.
+The patch went through three forms, each judged on its extracted route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - func setup (SS)
+     - func hold
+     - slew misses
+     - change that followed
+   * - first: no repair, every new cell at the mean of the pins it reaches
+     - -278.7 ps
+     - -41.2 ps
+     - 42, up to 472 ps
+     - a buffer for a base net's new loads, slew repair on nets among new
+       cells, new flops spliced at the anchor's QN ahead of its hop buffers
+   * - second: event flops and their gates at the STALL_CYCLES term
+     - -222.1 ps
+     - -35.3 ps
+     - 6, up to 324 ps
+     - only the gates at the term, wide nets such as the core reset left out
+       of the placement mean, setup repair on nets among new cells
+   * - third: the second with the event flops beside the counters
+     - -86.8 ps
+     - -1.1 ps
+     - not counted
+     - setup repair on nets among new cells
+   * - final: the third with setup repair (8 buffers, 4 cells resized)
+     - -19.8 ps
+     - -1.1 ps
+     - not counted
+     - open
+
+The first form's slews came from the read terms' decode nets, which drove up
+to 32 gates unbuffered, and from a scan hop. In the second, the core reset's
+thousands of pins pulled the copied counters toward the die's middle, so the
+event flop's QN drove 24.4 fF at a 238 ps slew. In the third and the final form,
+the worst path is a copied counter's 16-gate carry chain (final form:
+counter_values[259]_reg to counter_values[286]_reg, -19.8 ps, and -18.8 ps
+into counter_values[255]_reg), and the worst hold a scan hop into
+u_operand_steer chunk[73]_reg/SI that the cut points moved (-1.1 ps). The
+axi_clk paths through the read terms meet setup with 435 ps and hold with
+17 ps to spare.
 
 DRT-1231
 --------
@@ -156,12 +195,16 @@ held net that a failing attempt named:
      - 0 router violations, 61 markers with 53 held nets
 
 The markers grow as nets are released, so the method does not converge on
-this patch. The likely cause, not confirmed, is that the router treats the
-held nets' special shapes as fixed obstacles without the end-of-line and
-corner rules of regular wires, which apply again once the wires are copied
-back. The same rule check also finds 413 markers among untouched base nets
-that sign-off's DRC passed in route-6, so its markers are not a sign-off
-verdict either; sign-off's drc and routing checks are.
+this patch. The cause was found on the test case afterwards: with the held
+nets as special wires, neither the router nor its rule check sees corner
+spacing against them. Held as routing obstructions instead, the test case went
+from 20 markers to 1, and its 136 nets then routed with 0 violations and 0
+markers, and passed sign-off's routing check (0 opens among 67,238 nets). That
+version was not finished on the patch itself: on the 574 nets of the final
+patch its rule check before routing named 58 held nets under new cells, and
+the session ended before they were routed. The rule check also reports
+markers on one net alone and between two untouched nets, which sign-off's DRC
+passed in route-6, so it sets those aside.
 
 Route of the patch with the breaks joined
 -----------------------------------------
@@ -169,69 +212,46 @@ Route of the patch with the breaks joined
 eco/route.tcl joins, on every net of the patched database, two collinear
 two-point segments of one layer that meet on a worker boundary, which keeps
 every shape where it is: 43 breaks on 39 nets. A global route and a detailed
-route of the tile then route the nets without wires among the existing ones::
+route of the tile then route the nets without wires among the existing ones.
+On the second form of the patch the 0th iteration ended with 0 violations.
+The third and the final form were routed by ``make eco-route`` itself, in 989
+and 969 s; the final one::
 
-   [INFO DRT-0195] Start 0th optimization iteration.
-       Completing 50% with 3 violations.
-       Completing 100% with 0 violations.
+   eco_route: 43 breaks joined on 39 nets
+   [INFO DRT-0199]   Number of violations = 1281.
+   [INFO DRT-0199]   Number of violations = 34.
    [INFO DRT-0199]   Number of violations = 0.
+   eco_route: 0 violations after detailed routing
 
-No DRT-1231 was raised, and the route took about 11 minutes on 8 threads. It
-was run by hand on the patched database with the script's first version,
-which differs from eco/route.tcl only in its messages and in the final check
-that fails the stage on a violation. How
-many untouched nets the router changed on the way was not counted before the
-session ended; sign-off's nets_rerouted gives it once release 1.1 reaches
+No DRT-1231 was raised. How many untouched nets the router changed on the way
+was not counted; sign-off's nets_rerouted gives it once release 1.1 reaches
 sign-off.
 
 Timing after the route
 ----------------------
 
-Release 1.0's repair stage (flow/eco.tcl), run in the ECO's build folder,
-extracted the routed patch and read, in func mode at SS::
+The figures in the table above come from release 1.0's own extraction
+(flow/extract.tcl, through flow/eco.tcl's extract step in the ECO's build
+folder) and OpenSTA at SS in func mode, with the patched database as the ECO
+stage reads it, before that stage's repair.
 
-   eco: func mode, setup -222.1 ps, hold -35.3 ps, 6 slew and 0 capacitance misses
-
-.. list-table::
-   :header-rows: 1
-
-   * - miss
-     - path
-     - cause
-   * - setup -222.1 ps
-     - u_counters.count_event[7]_reg to counter_values[255]_reg, through the
-       16-stage carry chain of the copied incrementer
-     - the event flop stands at the STALL_CYCLES term, far from the counter
-       cells, and its QN drives 24.4 fF at a 238 ps slew, so the clock to
-       output takes 167 ps; the chain then takes about 1,070 ps
-   * - hold -30.5 and -4.7 ps
-     - pack_out_ready and grad_out_ready to the event flops' D pins
-     - the stall gates read the nets behind the input buffers, as E3 asks,
-       and the short path to the new flops has no delay cell
-   * - hold -1.4 ps
-     - a scan hop into u_operand_steer chunk[73]_reg/SI
-     - a hop that the cut points moved
-   * - slew 320.4 to 324.1 ps on 6 pins
-     - the counters' copied carry gates and one scan input
-     - within 1.3% of the 320 ps limit
-
-The repair stage swaps cells for hold and otherwise inserts buffers and
-reroutes in place, and it repairs no setup. The next step is in the patch:
-time the new logic before routing, with the event flops beside the counters
-and their gates at the STALL_CYCLES term, repair setup and hold on the nets
-among new cells, and route again.
+Release 1.0's repair stage swaps cells for hold and otherwise inserts buffers
+and reroutes in place, and it repairs no setup, so the setup of the new logic
+must be met in the patch itself.
 
 What stays open
 ---------------
 
-- Timing of the new logic (setup -222.1 ps, hold -35.3 ps), and with it the
-  ECO's repair, fill, GDS, views, own checks and sign-off (dit_tile_eco).
-- Holding every untouched net exactly: the held-net route did not converge,
-  and the route with the breaks joined lets the router touch other nets.
+- Timing of the new logic (setup -19.8 ps on the copied counters' carry
+  chains, hold -1.1 ps on a moved scan hop), and with it the ECO's repair, fill,
+  GDS, views, own checks and sign-off (dit_tile_eco).
+- Holding every untouched net exactly: the held-net route did not converge
+  on the patch, and the route with the breaks joined lets the router touch
+  other nets.
 - The plan's fallback, release 1.1 built by the full flow from the patched
   RTL, was not run.
 - The ECO stage's hold-buffer fallback of release 1.0 still reroutes in
-  place. It was not switched to the held-net route, because that method did
-  not close a route of this size, and release 1.0's scripts stay frozen.
-  Joining the breaks, as eco/route.tcl does, is the likely fix for it too,
-  and was not tried there.
+  place. It was not switched to another method, because neither has yet
+  closed this patch, and release 1.0's scripts stay frozen. Joining the
+  breaks, as eco/route.tcl does, is the likely fix for it too, and was not
+  tried there.

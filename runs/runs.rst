@@ -137,10 +137,10 @@ sign-off tool writes it with ``signoff run --record`` (last from route-6).
      - 12,358 cells, 12,792 macros, core 42,646
    * - :doc:`eco-3`
      - 0012b03 and later, on route-6's database (base rebuilt equal from a clean clone)
-     - release 1.1 patch placed, clocked and stitched; route of the patch not clean (0 router violations, 49 to 61 rule markers against held nets)
-     - not timed
-     - not timed
-     - not timed
+     - release 1.1 patch placed, clocked, stitched and routed (0 router violations); repair, fill and sign-off not run
+     - -19.8 (extracted, before repair)
+     - not counted
+     - -1.1 (func, SS)
      - 0
      - not run
-     - 415 new cells and 8 buffers, no base cell moved
+     - 445 new cells, no base cell moved

@@ -32,8 +32,8 @@ as 8 / PE count, so at 6 PEs they are 12,800 and 24,000 cycles.
 release 1.0's final database (eco/, runs/eco-3). Its RTL and test patches, the
 proof of which registers changed, the patch on the database with no base
 cell moved, and a route of the patch with 0 violations are done. The new
-logic does not meet timing yet (setup -222.1 ps, hold -35.3 ps in func mode
-at SS), so release 1.1 has no final database, and `make signoff` fails in its
+logic does not meet timing yet (setup -19.8 ps, hold -1.1 ps in func mode at
+SS), so release 1.1 has no final database, and `make signoff` fails in its
 release 1.1 part. The figures in the table below are release 1.0's,
 from route-6 (commit 5a7a98b).
 
@@ -105,13 +105,13 @@ Closed, each in route-6 unless named:
 Open and known weaknesses:
 - Release 1.1 is not signed off. Its patch routes with 0 violations once the
   wires that the release route broke on worker boundaries are joined, which
-  is also the cause of DRT-1231 found in runs/eco-3. The copied PACK counter
-  misses setup by 222.1 ps, because its event flop stands at the far
-  STALL_CYCLES term, and the event flops miss hold by up to 30.5 ps from the
-  ready ports. The route lets the router touch untouched nets (not counted
-  yet), so the plan's holding of every other net is not met; the held-net
-  route tried first did not converge. The plan's fallback, a full-flow build
-  of the patched RTL, was not run.
+  is also the cause of DRT-1231 found in runs/eco-3. The copied counters'
+  carry chains miss setup by up to 19.8 ps and a scan hop that the cut points
+  moved misses hold by 1.1 ps (func, SS, the patch's last form). The route
+  lets the router touch untouched nets (not counted yet), so the plan's
+  holding of every other net is not met; the held-net route tried first did
+  not converge. The plan's fallback, a full-flow build of the patched RTL,
+  was not run.
 - The ECO stage's fallback, a hold buffer with an in-place reroute, never
   routed clean in four tries (179, 1,130, 6 and 8 violations, runs/eco-1 and
   runs/route-5). It runs only where threshold swaps fall short, and then its
