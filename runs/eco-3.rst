@@ -10,6 +10,12 @@ are joined. Timing of the new logic is not closed (setup -19.8 ps, hold
 -1.1 ps in func mode at SS on the last form of the patch), so release 1.1 has
 no final database and is not signed off.
 
+.. image:: eco-3.png
+
+The routed patch (build/dit_tile_eco/6_4_route.odb, final form): the new
+cells are drawn in magenta, among the counters and the AXI registers north of
+the array, between the bank columns.
+
 The base
 --------
 

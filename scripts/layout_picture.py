@@ -14,6 +14,7 @@ colours = {
     "die": 0x000000, "keepout": 0xff0000, "macro": 0x3050a0, "pin": 0xffa000,
     "u_pe_array": 0x2ca02c, "u_packer": 0xd62728, "u_grad_unpack": 0x9467bd, "u_grad_out": 0x8c564b,
     "u_operand_steer": 0x17becf, "g_slot": 0x1f77b4, "u_sequencer": 0xe377c2, "skid": 0xbcbd22, "-": 0xb0b0b0,
+    "eco": 0xff00ff,
 }
 
 layout = db.Layout()
@@ -35,6 +36,7 @@ with open(shapes_path) as file:
         x0, y0, x1, y1 = (float(value) for value in box)
         if kind == "cell":
             name = "g_slot" if unit.startswith("g_slot") else ("skid" if unit.endswith("_skid") else unit)
+            name = "eco" if unit.startswith("eco") else name
             name = name if name in colours else "-"
         else:
             name = kind
