@@ -62,13 +62,17 @@ eco-route: eco-patch
 	$(call run_eco_stage,7_5_route,$(ECO_BUILD)/6_4_route.odb,$(ECO_BUILD)/7_4_patch.odb eco/route.tcl $(FLOW_COMMON),\
 	  ECO_ROUTE_INPUT=$(ECO_BUILD)/7_4_patch.odb ECO_ROUTE_OUTPUT=$(ECO_BUILD)/6_4_route.odb $(OPENROAD) eco/route.tcl)
 
-# Repair, fill and GDS by release 1.0's own stages, in the ECO's build folder
-eco_mode_steps = (for step in extract repair check; do FLOW_BUILD_DIR=$(ECO_BUILD) ECO_MODE=$(1) ECO_STEP=$$step $(OPENROAD) flow/eco.tcl || exit 1; done)
+# Repair timing by flavour swaps and delay cells (eco/repair.tcl), route the delay cells' nets as the
+# patch was routed, and time the result in both modes on its own extraction. Fill and GDS are
+# release 1.0's own stages, run in the ECO's build folder; finishing reads 6_5_eco_shift.odb.
+eco_repair = FLOW_BUILD_DIR=$(ECO_BUILD) ECO_REPAIR_STEP=$(1) $(if $(2),ECO_REPAIR_MODE=$(2)) $(OPENROAD) eco/repair.tcl
 eco-repair: eco-route
-	$(call run_eco_stage,6_5_eco_func,$(ECO_BUILD)/6_5_eco_func.odb,$(ECO_BUILD)/6_4_route.odb flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FUNC),\
-	  $(call eco_mode_steps,func))
-	$(call run_eco_stage,6_5_eco_shift,$(ECO_BUILD)/6_5_eco_shift.odb,$(ECO_BUILD)/6_5_eco_func.odb flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_SHIFT),\
-	  $(call eco_mode_steps,shift))
+	$(call run_eco_stage,7_6_repair,$(ECO_BUILD)/6_5_eco_shift.odb,$(ECO_BUILD)/6_4_route.odb eco/repair.tcl eco/route.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT),\
+	  ($(call eco_repair,extract) && $(call eco_repair,func) && $(call eco_repair,shift) && \
+	  if cat $(ECO_BUILD)/7_6_repair_func.nets.txt $(ECO_BUILD)/7_6_repair.nets.txt | grep -q .; then \
+	    ECO_ROUTE_INPUT=$(ECO_BUILD)/7_6_repair.odb ECO_ROUTE_OUTPUT=$(ECO_BUILD)/6_5_eco_shift.odb $(OPENROAD) eco/route.tcl; \
+	  else cp $(ECO_BUILD)/7_6_repair.odb $(ECO_BUILD)/6_5_eco_shift.odb; fi && \
+	  $(call eco_repair,extract_final) && $(call eco_repair,check,func) && $(call eco_repair,check,shift)))
 
 eco-finish: eco-repair
 	$(call run_eco_stage,6_5_finish,$(ECO_BUILD)/6_final.odb,$(ECO_BUILD)/6_5_eco_shift.odb flow/finish.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FUNC),\
