@@ -65,14 +65,9 @@ eco-route: eco-patch
 # Repair timing by flavour swaps and delay cells (eco/repair.tcl), route the delay cells' nets as the
 # patch was routed, and time the result in both modes on its own extraction. Fill and GDS are
 # release 1.0's own stages, run in the ECO's build folder; finishing reads 6_5_eco_shift.odb.
-eco_repair = FLOW_BUILD_DIR=$(ECO_BUILD) ECO_REPAIR_STEP=$(1) $(if $(2),ECO_REPAIR_MODE=$(2)) $(OPENROAD) eco/repair.tcl
 eco-repair: eco-route
-	$(call run_eco_stage,7_6_repair,$(ECO_BUILD)/6_5_eco_shift.odb,$(ECO_BUILD)/6_4_route.odb eco/repair.tcl eco/route.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT),\
-	  ($(call eco_repair,extract) && $(call eco_repair,func) && $(call eco_repair,shift) && \
-	  if cat $(ECO_BUILD)/7_6_repair_func.nets.txt $(ECO_BUILD)/7_6_repair.nets.txt | grep -q .; then \
-	    ECO_ROUTE_INPUT=$(ECO_BUILD)/7_6_repair.odb ECO_ROUTE_OUTPUT=$(ECO_BUILD)/6_5_eco_shift.odb $(OPENROAD) eco/route.tcl; \
-	  else cp $(ECO_BUILD)/7_6_repair.odb $(ECO_BUILD)/6_5_eco_shift.odb; fi && \
-	  $(call eco_repair,extract_final) && $(call eco_repair,check,func) && $(call eco_repair,check,shift)))
+	$(call run_eco_stage,7_6_repair,$(ECO_BUILD)/6_5_eco_shift.odb,$(ECO_BUILD)/6_4_route.odb eco/repair.sh eco/repair.tcl eco/route.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT),\
+	  OPENROAD="$(OPENROAD)" bash eco/repair.sh $(ECO_BUILD))
 
 eco-finish: eco-repair
 	$(call run_eco_stage,6_5_finish,$(ECO_BUILD)/6_final.odb,$(ECO_BUILD)/6_5_eco_shift.odb flow/finish.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FUNC),\

@@ -1,10 +1,14 @@
 # Release 1.1 timing repair on the routed patch
-# Steps (ECO_REPAIR_STEP), each a session of its own:
-#   extract  extract the routed patch and write its parasitics
-#   func     in func mode: swap cells on setup misses to a faster threshold flavour, then mend hold
-#   shift    in shift mode: mend hold
+# Steps (ECO_REPAIR_STEP), each a session of its own, driven by eco/repair.sh:
+#   extract        extract the routed patch and write its parasitics
+#   repair         in one mode (ECO_REPAIR_MODE) at one corner (ECO_REPAIR_CORNER): in func mode at
+#                  SS, swap cells on setup misses to a faster threshold flavour; then mend hold
 #   extract_final  extract the repaired and routed database
-#   check    time it in ECO_REPAIR_MODE
+#   check          time it in one mode at one corner
+# Each session loads one corner, as sign-off does: the port budgets of the SDC count from the
+# register nearest the mean clock arrival, and with several corners loaded that register is chosen
+# for all of them at once. The first form of this stage, with SS, TT and FF in one session, read
+# the shift-mode hold of s_axi_bresp[1] at TT 5.7 ps where sign-off read -4.1 ps.
 # Hold is mended first by swapping cells on the path to a slower flavour, and where that is not
 # enough by one delay cell in front of the failing pin. A flavour twin has the footprint and the
 # pins of the cell that it replaces, so swaps keep every wire. A delay cell is placed in free sites
@@ -18,6 +22,12 @@ source flow/extract.tcl
 set step $::env(ECO_REPAIR_STEP)
 set eco_build $build_dir
 set ::clock_tree_built 1
+if {$step in {repair check}} {
+  set mode $::env(ECO_REPAIR_MODE)
+  set process $::env(ECO_REPAIR_CORNER)
+  set timing_corners [dict create [dict get {SS slow TT typical FF fast} $process] $process]
+  set mode "$mode $process"
+}
 
 # Targets in ps. Hold takes release 1.0's own margin for its engineering change stage. Setup keeps
 # a margin over sign-off's bar of zero, since swaps cost no cell and no wire.
@@ -39,7 +49,7 @@ proc figures {mode} {
   set hold [sta::worst_slack -min]
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
-  puts [format "eco_repair: %s mode, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" $mode $setup $hold $slews $caps]
+  puts [format "eco_repair: %s, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" $mode $setup $hold $slews $caps]
   return [list $setup $hold $slews $caps]
 }
 
@@ -115,7 +125,9 @@ proc swap_cells {mode delay direction target other_target} {
         dict set tried $name 1
         set master [get_property $cell ref_name]
         set twin [flavour_twin $master $direction]
-        if {$twin eq ""} {
+        # A session holds one corner, so a setup swap cannot see hold at FF: hold delay cells,
+        # which are there for hold, are left as they are
+        if {$twin eq "" || ($direction eq "faster" && [string match HB* $master])} {
           continue
         }
         set other_worst [expr {min([sta::worst_slack -$other], $other_target)}]
@@ -147,7 +159,7 @@ proc swap_cells {mode delay direction target other_target} {
       break
     }
   }
-  puts "eco_repair: $mode mode, $swapped cells swapped to a $direction flavour"
+  puts "eco_repair: $mode, $swapped cells swapped to a $direction flavour"
   return $swapped
 }
 
@@ -252,24 +264,29 @@ if {$step eq "extract_final"} {
   exit
 }
 
-if {$step in {func shift check}} {
-  set mode [expr {$step eq "check" ? $::env(ECO_REPAIR_MODE) : $step}]
-  set input [dict get {func 6_4_route shift 7_6_repair_func check 6_5_eco_shift} $step]
-  set spef [dict get {func 7_6_repair.before shift 7_6_repair.before check 6_5_eco_shift.after} $step]
+if {$step in {repair check}} {
+  set sdc_mode [lindex $mode 0]
+  if {$step eq "check"} {
+    set input 6_5_eco_shift
+    set spef 6_5_eco_shift.after
+  } else {
+    set input $::env(ECO_REPAIR_INPUT)
+    set spef 7_6_repair.before
+  }
   open_corner_checkpoint $eco_build/$input.odb
   foreach corner [dict keys $timing_corners] {
     read_spef -corner $corner $eco_build/$spef.spef
   }
-  read_mode $mode
+  read_mode $sdc_mode
   lassign [figures $mode] setup hold slews caps
   if {$step eq "check"} {
     report_checks -path_delay max -group_path_count 3 -digits 1
     report_checks -path_delay min -group_path_count 3 -digits 1
     if {$setup < 0 || $hold < 0 || $slews || $caps} {
-      puts "eco_repair: FAIL $mode mode misses timing after the repair"
+      puts "eco_repair: FAIL $mode misses timing after the repair"
       exit 1
     }
-    puts "eco_repair: $mode mode meets timing after the repair"
+    puts "eco_repair: $mode meets timing after the repair"
     exit
   }
   if {$slews || $caps} {
@@ -277,20 +294,20 @@ if {$step in {func shift check}} {
     puts "eco_repair: FAIL slew or capacitance misses, which this stage does not mend"
     exit 1
   }
-  if {$mode eq "func"} {
+  if {$mode eq "func SS"} {
     swap_cells $mode max faster $repair_setup_target $repair_hold_target
   }
   swap_cells $mode min slower $repair_hold_target $repair_setup_target
   set inserted [insert_delay_cells $mode]
   lassign [figures $mode] setup hold slews caps
   set nets [place_delay_cells $inserted]
-  set output [dict get {func 7_6_repair_func shift 7_6_repair} $mode]
+  set output $::env(ECO_REPAIR_OUTPUT)
   set channel [open $eco_build/$output.nets.txt w]
   puts $channel [join $nets \n]
   close $channel
-  puts "eco_repair: $mode mode, [expr {[llength $inserted] / 2}] delay cells, [llength $nets] nets to route"
+  puts "eco_repair: $mode, [expr {[llength $inserted] / 2}] delay cells, [llength $nets] nets to route"
   if {$setup < 0 || $hold < 0} {
-    puts "eco_repair: FAIL $mode mode still misses timing"
+    puts "eco_repair: FAIL $mode still misses timing"
     exit 1
   }
   write_db $eco_build/$output.odb

@@ -1,0 +1,40 @@
+#!/bin/bash
+# Release 1.1 timing repair: the sessions of eco/repair.tcl in order, the route of any delay cells'
+# nets by eco/route.tcl, and the check of the result in every mode at every corner.
+# Usage: eco/repair.sh BUILD_DIR, with OPENROAD set to the command that runs a script
+set -euo pipefail
+build=$1
+openroad=${OPENROAD:-openroad -no_init -exit}
+repair() {
+  echo "eco_repair.sh: $*"
+  env FLOW_BUILD_DIR="$build" "$@" $openroad eco/repair.tcl
+}
+
+rm -f "$build"/7_6_repair_*.nets.txt "$build"/6_5_eco_shift.odb
+repair ECO_REPAIR_STEP=extract
+
+# Setup first, at SS in func mode, then hold at the corners where it binds most
+input=6_4_route
+for item in func:SS func:FF func:TT shift:FF shift:TT shift:SS; do
+  mode=${item%:*}
+  corner=${item#*:}
+  output=7_6_repair_${mode}_${corner}
+  repair ECO_REPAIR_STEP=repair ECO_REPAIR_MODE="$mode" ECO_REPAIR_CORNER="$corner" ECO_REPAIR_INPUT=$input ECO_REPAIR_OUTPUT=$output
+  input=$output
+done
+
+# Route the nets that the delay cells split, if any
+if cat "$build"/7_6_repair_*.nets.txt | grep -q .; then
+  ECO_ROUTE_INPUT="$build/$input.odb" ECO_ROUTE_OUTPUT="$build/6_5_eco_shift.odb" $openroad eco/route.tcl
+else
+  cp "$build/$input.odb" "$build/6_5_eco_shift.odb"
+fi
+
+# Time the result on its own extraction, one mode and corner a session
+repair ECO_REPAIR_STEP=extract_final
+for mode in func shift; do
+  for corner in SS TT FF; do
+    repair ECO_REPAIR_STEP=check ECO_REPAIR_MODE=$mode ECO_REPAIR_CORNER=$corner
+  done
+done
+echo "eco_repair.sh: passed"
