@@ -13,13 +13,13 @@ repair() {
 rm -f "$build"/7_6_repair_*.nets.txt "$build"/6_5_eco_shift.odb
 repair ECO_REPAIR_STEP=extract
 
-# Setup first, at SS in func mode, then hold at the corners where it binds most
+# Setup first, at SS in func mode, then hold from the corner where it binds most
 input=6_4_route
-for item in func:SS func:FF func:TT shift:FF shift:TT shift:SS; do
-  mode=${item%:*}
-  corner=${item#*:}
-  output=7_6_repair_${mode}_${corner}
-  repair ECO_REPAIR_STEP=repair ECO_REPAIR_MODE="$mode" ECO_REPAIR_CORNER="$corner" ECO_REPAIR_INPUT=$input ECO_REPAIR_OUTPUT=$output
+for item in setup:func:SS hold:func:FF hold:func:TT hold:func:SS hold:shift:FF hold:shift:TT hold:shift:SS; do
+  IFS=: read -r task mode corner <<< "$item"
+  output=7_6_repair_${task}_${mode}_${corner}
+  repair ECO_REPAIR_STEP=repair ECO_REPAIR_TASK=$task ECO_REPAIR_MODE="$mode" ECO_REPAIR_CORNER="$corner" \
+    ECO_REPAIR_INPUT=$input ECO_REPAIR_OUTPUT=$output
   input=$output
 done
 

@@ -1,8 +1,9 @@
 # Release 1.1 timing repair on the routed patch
 # Steps (ECO_REPAIR_STEP), each a session of its own, driven by eco/repair.sh:
 #   extract        extract the routed patch and write its parasitics
-#   repair         in one mode (ECO_REPAIR_MODE) at one corner (ECO_REPAIR_CORNER): in func mode at
-#                  SS, swap cells on setup misses to a faster threshold flavour; then mend hold
+#   repair         in one mode (ECO_REPAIR_MODE) at one corner (ECO_REPAIR_CORNER), one task
+#                  (ECO_REPAIR_TASK): setup swaps cells on setup misses to a faster threshold
+#                  flavour, hold mends hold
 #   extract_final  extract the repaired and routed database
 #   check          time it in one mode at one corner
 # Each session loads one corner, as sign-off does: the port budgets of the SDC count from the
@@ -182,6 +183,35 @@ proc insert_delay_cells {mode} {
     }
     set iterm [sta::sta_to_db_pin $endpoint]
     set old_net [$iterm getNet]
+
+    # A pin behind a delay cell of this stage takes a larger delay cell there, not a second one
+    set driver ""
+    foreach pin [$old_net getITerms] {
+      if {[$pin isOutputSignal] && [string match eco_hold_* [[$pin getInst] getName]]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver ne ""} {
+      set cell [get_cells [$driver getName]]
+      set master [get_property $cell ref_name]
+      set larger [lrange $delay_cells [expr {[lsearch -exact [lmap c $delay_cells {get_name $c}] [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_L]] + 1}] end]
+      set mended 0
+      foreach candidate $larger {
+        replace_cell $cell $candidate
+        set hold [endpoint_slack $endpoint min]
+        set setup [endpoint_slack $endpoint max]
+        if {$hold >= $::repair_hold_target && $setup >= $::repair_setup_target} {
+          set mended 1
+          break
+        }
+      }
+      if {$mended} {
+        puts [format "eco_repair: %s %s from %s to %s in front of %s, hold from %.1f to %.1f ps, setup there %.1f ps" \
+          $mode [$driver getName] $master [get_name $candidate] $pin_name $before $hold $setup]
+        continue
+      }
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    }
     lassign [$iterm getAvgXY] - x y
     # The patch marked every base net and cell dont_touch against its own repair: lift the marks
     # of this net and pin's cell for the insertion alone
@@ -294,11 +324,14 @@ if {$step in {repair check}} {
     puts "eco_repair: FAIL slew or capacitance misses, which this stage does not mend"
     exit 1
   }
-  if {$mode eq "func SS"} {
+  # Setup alone in its own session, ahead of hold at every corner
+  if {$::env(ECO_REPAIR_TASK) eq "setup"} {
     swap_cells $mode max faster $repair_setup_target $repair_hold_target
+    set inserted {}
+  } else {
+    swap_cells $mode min slower $repair_hold_target $repair_setup_target
+    set inserted [insert_delay_cells $mode]
   }
-  swap_cells $mode min slower $repair_hold_target $repair_setup_target
-  set inserted [insert_delay_cells $mode]
   lassign [figures $mode] setup hold slews caps
   set nets [place_delay_cells $inserted]
   set output $::env(ECO_REPAIR_OUTPUT)
@@ -306,7 +339,7 @@ if {$step in {repair check}} {
   puts $channel [join $nets \n]
   close $channel
   puts "eco_repair: $mode, [expr {[llength $inserted] / 2}] delay cells, [llength $nets] nets to route"
-  if {$setup < 0 || $hold < 0} {
+  if {$setup < 0 || ($::env(ECO_REPAIR_TASK) eq "hold" && $hold < 0)} {
     puts "eco_repair: FAIL $mode still misses timing"
     exit 1
   }
