@@ -38,11 +38,45 @@ set repair_hold_target $eco_hold_margin
 set repair_paths 100
 set repair_rounds 6
 
+# Open a database as sign-off times it: the sequential views without the clock gates' condition
+# (ENA) + (!ENA * SE), under which OpenSTA passes no clock edge through a gate with scan_en at 1
+# and leaves the gated registers out of the mean clock arrival (flow/views_sdc.tcl). Read with
+# that condition and with scan_en freed, as release 1.0's engineering change stage times shift
+# mode, the second form of this stage read the shift-mode hold of s_axi_bresp[1] at TT as
+# +5.8 ps where sign-off read -4.1 ps.
+proc open_signoff_checkpoint {odb} {
+  read_db $odb
+  suppress_message STA 1212
+  define_corners {*}[dict keys $::timing_corners]
+  dict for {corner process} $::timing_corners {
+    set copies $::eco_build/7_6_libs/$process
+    file mkdir $copies
+    foreach lib [concat [cell_libs $::lib_vt_list $process] $::macro_libs] {
+      if {[string match *_SEQ_* [file tail $lib]]} {
+        set stream [open $lib]
+        set text [read $stream]
+        close $stream
+        if {[regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text] == 0} {
+          error "eco_repair: no clock gate condition found in $lib"
+        }
+        set lib $copies/[file tail $lib]
+        set stream [open $lib w]
+        puts -nonewline $stream $text
+        close $stream
+      }
+      read_liberty -corner $corner $lib
+    }
+  }
+  set_dont_use_cells
+  set_parasitic_layers
+  set_thread_count $::thread_count
+}
+
+# Constrain a mode as sign-off does, with its recovery, removal and clock gating checks
 proc read_mode {mode} {
   read_sdc constraints/$::design_name.$mode.sdc
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports $::scan_enable_port]
-  }
+  set ::sta_recovery_removal_checks_enabled 1
+  set ::sta_gated_clock_checks_enabled 1
 }
 
 proc figures {mode} {
@@ -303,7 +337,7 @@ if {$step in {repair check}} {
     set input $::env(ECO_REPAIR_INPUT)
     set spef 7_6_repair.before
   }
-  open_corner_checkpoint $eco_build/$input.odb
+  open_signoff_checkpoint $eco_build/$input.odb
   foreach corner [dict keys $timing_corners] {
     read_spef -corner $corner $eco_build/$spef.spef
   }
