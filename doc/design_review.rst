@@ -186,10 +186,9 @@ The plan of release 1.1, the per-stream stall counters and VERSION as a
 functional ECO on release 1.0's routed database, was reviewed in the same way
 against the release 1.0 sources. It found the five faults E1 to E5. The
 covering items are make targets, sign-off checks of the dit_tile_eco
-configuration and the run record eco-3. Release 1.1 has no final database
-yet, so only the items that run on the RTL, the netlists and the patched
-database have run: stall_counters, eco-cones, eco-patch-fails, frozen and the
-goals. The rows stay open until the rest run on the final database.
+configuration and the run records eco-3 and eco-4. Every item named below ran
+on release 1.1's final database in eco-4, with the result given in the row.
+E5 is closed for the clock and open for the holding of untouched nets.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +209,8 @@ goals. The rows stay open until the rest run on the final database.
        and 34 changed ones, the two response registers among them, and the
        patch step refuses any changed register that its terms do not cover.
      - stall_counters (RTL and gate simulation), ``make eco-cones``,
-       ``make eco-patch-fails``, sign-off equiv
+       ``make eco-patch-fails``, sign-off equiv and gatesim: all passed in
+       eco-4
    * - E2
      - The chains are consecutive pieces of one serpentine. Splicing the new
        flops into all 16 adds hops of about 150 um across clock leaves, and
@@ -219,8 +219,9 @@ goals. The rows stay open until the rest run on the final database.
      - The new flops follow a counter flop of their own clock leaf in the
        serpentine, and the 15 cut points move along it, to 13 chains of 1,154
        flops and 3 of 1,153.
-     - ``make eco-checks`` (chain tracer, balance, scan shift simulation),
-       shift hold at FF
+     - ``make eco-checks`` (chain tracer, balance, scan shift simulation of
+       all 16 chains), shift hold at FF: passed in eco-4, shift hold
+       +4.2 ps at FF
    * - E3
      - Resynthesis reads the ready ports, so a copied gate joins the port net
        ahead of its input buffer and a long branch is added to grad_out_ready,
@@ -231,7 +232,10 @@ goals. The rows stay open until the rest run on the final database.
        term, which reads the same nets. The event flops go beside the
        counters, whose carry chains they start.
      - sign-off electrical (port buffers), ``make eco-leaves`` (setup of the
-       grad_out_ready and pack_out_ready paths before and after)
+       grad_out_ready and pack_out_ready paths before and after): in eco-4,
+       grad_out_ready from +24.9 to +5.2 ps and pack_out_ready from
+       +112.0 to +100.0 ps. The tap still loads the port's input buffer
+       (6.6 fF), which the repair answered with SLVT swaps on the port paths
    * - E4
      - Replacing the s_axi_rdata cones removes base cells, which frozen
        placement reports, and drops the repair of the tile's tightest hold
@@ -241,7 +245,8 @@ goals. The rows stay open until the rest run on the final database.
        ANDed ahead of the changed registers' D pins, and no base cell is
        removed or moved.
      - sign-off frozen (placement, no except for removed cells), goals
-       cells_removed and cells_moved, func hold at FF
+       cells_removed and cells_moved, func hold at FF: in eco-4, frozen
+       passed, 0 cells removed and 0 moved, func hold +5.2 ps at FF
    * - E5
      - About 66 new sinks on the counters' leaves make them later and slower,
        and an incremental route moves neighbouring wires and clock trunks.
@@ -251,4 +256,8 @@ goals. The rows stay open until the rest run on the final database.
        once the release route's broken wires are joined, and the leaf
        latencies are compared before and after.
      - ``make eco-leaves``, sign-off clocks (clock-pin slew), goal
-       nets_rerouted
+       nets_rerouted: in eco-4, at most 20 sinks on a leaf, leaf latency
+       +2.6 to +17.3 ps and leaf slew at most 46.9 ps at SS, sign-off clocks
+       passed; nets_rerouted 673 of 67,573 against the goal of 700, which counts
+       untouched nets that the router moved. Holding every untouched net
+       exactly stays open.

@@ -4,7 +4,7 @@ Runs
 Every run that decided something, in order. Slack is at the slow corner
 (SS, 0.63 V, 100 C) in the func mode. A figure that rests on the SRAMs'
 single typical view is an estimate. runs/signoff.csv is generated: the
-sign-off tool writes it with ``signoff run --record`` (last from route-6).
+sign-off tool writes it with ``signoff run --record`` (route-6 for dit_tile, eco-4 for dit_tile_eco).
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +144,12 @@ sign-off tool writes it with ``signoff run --record`` (last from route-6).
      - 0
      - not run
      - 445 new cells, no base cell moved
+   * - :doc:`eco-4`
+     - 8429605 to 4624cc6 (fresh clone, build/ empty; make gds, make signoff, make eco-signoff)
+     - release 1.1 repaired, finished and signed off (SIGNOFF PASS, 29 passed), own checks and views
+     - +5.2 (extracted)
+     - 0
+     - +1.3 (shift, TT)
+     - 0
+     - 0 (47,046 stock markers)
+     - 12,418 cells, 12,792 macros, core 42,646; 448 cells added, none moved

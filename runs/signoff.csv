@@ -17,3 +17,21 @@ dit_tile,setup_slack_ns,0.024877
 dit_tile,synth_cells,53932
 dit_tile,timed_endpoints,78600
 dit_tile,wire_length_um,591612
+dit_tile_eco,backward_cycles_at_8_pe,16968
+dit_tile_eco,bench_backward_cycles,22624
+dit_tile_eco,bench_forward_cycles,12304
+dit_tile_eco,bench_pe_count,6
+dit_tile_eco,cell_area_um2,12417.6
+dit_tile_eco,core_area_um2,42646.3
+dit_tile_eco,die_area_um2,43561.9
+dit_tile_eco,excepted_endpoints,40
+dit_tile_eco,exceptions,9
+dit_tile_eco,forward_cycles_at_8_pe,9228
+dit_tile_eco,hold_slack_ns,0.001295
+dit_tile_eco,max_delays_ns,1.111
+dit_tile_eco,period_ns,1.111
+dit_tile_eco,power_mw,78.6324
+dit_tile_eco,setup_slack_ns,0.00516
+dit_tile_eco,synth_cells,54233
+dit_tile_eco,timed_endpoints,78864
+dit_tile_eco,wire_length_um,597055

@@ -6,6 +6,7 @@ import hashlib
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 SDC_COMMANDS = {
@@ -96,8 +97,15 @@ def compare(args):
 
     # The sign-off report must belong to this database
     digest = hashlib.sha256(Path(args.odb).read_bytes()).hexdigest()
-    signed_digests = [value for key, value in inputs.items() if Path(key).name == Path(args.odb).name]
-    if signed_digests != [digest]:
+    # The database is the one that the report's configuration names under [files]: release 1.1's
+    # report also lists its start, release 1.0's 6_final.odb, under [frozen]
+    try:
+        config = tomllib.loads(Path("signoff", f"{report['name']}.toml").read_text())
+        signed_odb = config["files"]["odb"]
+    except (OSError, ValueError, KeyError) as error:
+        print(f"check_views: FAIL cannot read the database of {args.report} from its configuration: {error}")
+        return 1
+    if Path(signed_odb).resolve() != Path(args.odb).resolve() or inputs.get(signed_odb) != digest:
         print(f"check_views: FAIL {args.report} was not made from {args.odb}")
         failures += 1
     else:

@@ -27,15 +27,40 @@ release commit 8003142 (route-5, not signed off) is superseded. Figures that
 rest on the SRAMs' single typical view are estimates. The cycle limits scale
 as 8 / PE count, so at 6 PEs they are 12,800 and 24,000 cycles.
 
-**Release 1.1 is open and not signed off.** It adds PACK_STALL_CYCLES
+**Release 1.1. The ECO'd tile is signed off.** It adds PACK_STALL_CYCLES
 (0x02C), GRAD_STALL_CYCLES (0x030) and VERSION (0x034) as a functional ECO on
-release 1.0's final database (eco/, runs/eco-3). Its RTL and test patches, the
-proof of which registers changed, the patch on the database with no base
-cell moved, and a route of the patch with 0 violations are done. The new
-logic does not meet timing yet (setup -19.8 ps, hold -1.1 ps in func mode at
-SS), so release 1.1 has no final database, and `make signoff` fails in its
-release 1.1 part. The figures in the table below are release 1.0's,
-from route-6 (commit 5a7a98b).
+release 1.0's final database (eco/, runs/eco-3, runs/eco-4): 448 cells added
+and none moved or removed, so the rest of the layout is release 1.0's. On the
+build of run eco-4, a fresh clone with build/ empty at the start, `signoff run
+signoff/dit_tile_eco.toml --record` reads SIGNOFF PASS (29 checks passed, none
+open), and the release runs of both configurations (`--release`) on that build
+read SIGNOFF PASS (dit_tile 29 passed, dit_tile_eco 30, the comparison with
+runs/signoff.csv among them). runs/signoff.csv comes from that build's records
+of both. That build took `make gds`, `make signoff` and `make eco-signoff` in
+turn, because the repair stage changed while it ran; runs/eco-4 lists every
+command and commit.
+
+![ECO'd tile](runs/eco-4.png)
+
+Release 1.1's figures, from eco-4 (commit 4624cc6, on release 1.0's
+route-6 database), where they differ from release 1.0's:
+
+| target | limit | measured, release 1.1 | run |
+|---|---|---|---|
+| setup in every mode and corner | 1.111 ns at SS, no negative slack | +5.2 ps worst (func SS, port path grad_out_ready; +24.9 ps in 1.0); shift +3.51 ns | eco-4 |
+| hold in every mode and corner | no negative slack | +1.3 ps worst (shift TT); func +5.2 ps at FF, +13.9 ps at TT, +15.8 ps at SS | eco-4 |
+| ECO goals | cells added at most 450, none removed or moved, nets rerouted at most 700 | 448 added, 0 removed, 0 moved, 10 resized; 673 of 67,573 nets rerouted | eco-4 |
+| clock leaves | no leaf over release 1.0's largest (20 sinks) | 10 leaves took new flops, at most 20 sinks, latency +2.6 to +17.3 ps, slew up to 46.9 ps at SS | eco-4 |
+| clock-pin slew | 60 ps at TT | 41.1 ps | eco-4 |
+| placed cells, utilization | | 65,721 cells, 59.58% | eco-4 |
+| scan | 16 balanced chains, flushed | 13 chains of 1,154 flops and 3 of 1,153, all flushed | eco-4 own checks |
+| equivalence, gate-level simulation, bench | final netlist equal to the patched RTL; bench passes | equiv, rtl and gatesim passed; 16 bench items with stall_counters | eco-4 |
+| coverage, mutants | as release 1.0 | 99.55% lines, 99.34% branches; 100% and 80%, same survivors | eco-4 |
+| IR drop, power | 3% per rail | 1.77% at 78.63 mW (estimate) | eco-4 |
+| hand-off views | loaded back, timing agrees with sign-off | every setup and hold figure equal to sign-off's to 0.1 ps (bar 1 ps) | eco-4 build, check-views |
+
+The figures in the table below are release 1.0's, from route-6 (commit
+5a7a98b).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -94,28 +119,38 @@ Closed, each in route-6 unless named:
   sign-off within 1 ps (route-6 build).
 - The Vt mix check counts placed logic cells, without fill and taps (SLVT
   0.05% of 65,273 in route-6), and rejects a copy at 28.5%.
-- Release 1.1, done so far (runs/eco-3): the RTL patch (eco/1_rtl.patch) and
+- Release 1.1 (runs/eco-3, runs/eco-4): the RTL patch (eco/1_rtl.patch) and
   the test patch (eco/2_bench.patch, run stall_counters); on the patched copy
-  all 12 runs pass, coverage 99.56% / 99.34% and mutants 30 of 30 and 16 of
-  20, as in release 1.0; the four-state run and the freeze equivalence pass,
-  and only dit_counters, dit_regs and dit_tile differ from release 1.0. The
-  register comparison finds 66 new and 34 changed registers, and the patch
-  places its cells with no base cell moved or removed (sign-off frozen).
+  all 12 runs pass, coverage and mutants as in release 1.0, the four-state
+  run and the freeze equivalence pass, and only dit_counters, dit_regs and
+  dit_tile differ from release 1.0. The register comparison finds 66 new and
+  34 changed registers; the patch places its cells with no base cell moved or
+  removed; the route joins the release route's broken wires, the cause of
+  DRT-1231; the repair stage (eco/repair.sh) swaps 17 cells to SLVT for
+  setup and 5 to RVT for hold and adds 3 delay cells, timing each mode and
+  corner as sign-off does. Sign-off, the own checks on the ECO database and
+  check-views all pass (eco-4). Review findings E1 to E4 are closed, and E5
+  for the clock (doc/design_review.rst).
+- Release 1.1's repair stage routes its delay cells by the route that routed
+  the patch, with the breaks joined: 3 delay cells, 6 nets, 0 violations in
+  eco-4, on a database with hold misses down to -13.5 ps.
 
 Open and known weaknesses:
-- Release 1.1 is not signed off. Its patch routes with 0 violations once the
-  wires that the release route broke on worker boundaries are joined, which
-  is also the cause of DRT-1231 found in runs/eco-3. The copied counters'
-  carry chains miss setup by up to 19.8 ps and a scan hop that the cut points
-  moved misses hold by 1.1 ps (func, SS, the patch's last form). The route
-  lets the router touch untouched nets (not counted yet), so the plan's
-  holding of every other net is not met; the held-net route tried first did
-  not converge. The plan's fallback, a full-flow build of the patched RTL,
-  was not run.
-- The ECO stage's fallback, a hold buffer with an in-place reroute, never
-  routed clean in four tries (179, 1,130, 6 and 8 violations, runs/eco-1 and
-  runs/route-5). It runs only where threshold swaps fall short, and then its
-  check stops the flow.
+- Release 1.1 does not hold every untouched net exactly (review finding E5):
+  the router moved about 85 nets that neither the patch nor the repair
+  listed; nets_rerouted is 673 against its goal of 700. The held-net route
+  tried first did not converge on the patch (runs/eco-3).
+- Release 1.1's build of record took `make gds`, `make signoff`,
+  `make eco-signoff` twice and `make check-views` on one fresh clone, because
+  the repair stage and the views check changed while it ran (runs/eco-4). One
+  uninterrupted `make signoff` of the final commit was not run.
+- Release 1.1 has less margin than 1.0: grad_out_ready's setup is +5.2 ps
+  (the stall gates load the port's input buffer) and shift hold at TT +1.3 ps.
+- Release 1.0's own ECO stage (flow/eco.tcl) keeps its fallback, a hold
+  buffer with an in-place reroute, which never routed clean in four tries
+  (179, 1,130, 6 and 8 violations, runs/eco-1 and runs/route-5), since release
+  1.0's scripts stay frozen. It runs only where threshold swaps fall short,
+  and then its check stops the flow; release 1.1 uses eco/repair.sh instead.
 - Mutants 98 and 109 (the PE array clock enable) survive the sign-off count:
   the bound enable check runs in `make bench` only, because sign-off refuses a
   bench that reaches inside the design. Mutants 102 and 105 change no output,
@@ -156,7 +191,9 @@ and runs `signoff run --early` on the placed database.
 | `make signoff` | `make gds`, `make views`, the own checks, `signoff run signoff/dit_tile.toml --record`, `make check-views`, then `make eco-signoff` for release 1.1 |
 | `make eco-cones` | release 1.1: the patched copy in build/eco, its synthesis, and the registers that changed against release 1.0 |
 | `make eco-patch` | release 1.1: the patch on release 1.0's final database, placed, clocked and stitched |
-| `make eco-signoff` | release 1.1: route, repair, fill, GDS, views, `make eco-checks`, `make eco-leaves` and `signoff run signoff/dit_tile_eco.toml` |
+| `make eco-route` | release 1.1: the patch routed among the existing wires, with the release route's broken wires joined |
+| `make eco-repair` | release 1.1: flavour swaps and delay cells (eco/repair.sh), one mode and corner a session, the delay cells' route, and the check of every mode and corner |
+| `make eco-signoff` | release 1.1: route, repair, fill, GDS, views, `make eco-checks`, `make eco-leaves`, `signoff run signoff/dit_tile_eco.toml --record` and `make check-views` |
 | `make ci-flow` | `make place` plus the floorplan, constraint and withdrawn-macro checks |
 
 One `make signoff` from a fresh clone rebuilds every result from the
