@@ -38,7 +38,9 @@ read SIGNOFF PASS (dit_tile 29 passed, dit_tile_eco 30, the comparison with
 runs/signoff.csv among them). runs/signoff.csv comes from that build's records
 of both. That build took `make gds`, `make signoff` and `make eco-signoff` in
 turn, because the repair stage changed while it ran; runs/eco-4 lists every
-command and commit.
+command and commit. Release 1.1 is commit 4f2fb12 ("Release 1.1, signed off");
+its figures come from the build of eco-4 at 4624cc6, and the release commit
+adds only the corrected views check, documents and run records.
 
 ![ECO'd tile](runs/eco-4.png)
 
