@@ -9,7 +9,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPY_INPUTS := eco/apply.sh $(ECO_PATCHES) $(DESIGN_JSON) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv model/*.py)
 ECO_LIBS = $(ECO_BUILD)/lib/*.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-.PHONY: eco-copy eco-synth eco-patch eco-route eco-repair eco-finish eco-gds eco-views eco-signoff eco-checks
+.PHONY: eco-copy eco-synth eco-patch eco-route eco-repair eco-finish eco-gds eco-views eco-signoff eco-checks eco-route-changes eco-keepout-trial
 
 # run_eco_stage: name, checkpoint, inputs, command, as run_stage in the ECO's build folder
 define run_eco_stage
@@ -155,6 +155,37 @@ eco-leaves: eco-finish
 	done
 	@paste $(ECO_CHECKS)/leaves/ports_base.txt $(ECO_CHECKS)/leaves/ports_eco.txt | grep -v '^#' | \
 	  awk '{ printf "port %s worst setup %.2f -> %.2f ps (%+.2f)\n", $$1, $$2, $$5, $$5 - $$2 }' | tee -a $(ECO_CHECKS)/leaves/compare.txt
+
+# Nets whose wiring the ECO changed without a route list naming them, sorted by cause (review
+# finding E5). A report: it stops on an unreadable database or list, and judges nothing.
+eco-route-changes: eco-finish
+	@mkdir -p $(ECO_CHECKS)
+	@$(OPENROAD) -python eco/route_changes.py $(ECO_BASE)/6_final.odb $(ECO_BUILD)/6_final.odb \
+	  $(ECO_CHECKS)/route_changes.txt $(ECO_BUILD)/eco_nets.txt $(wildcard $(ECO_BUILD)/7_6_repair_*.nets.txt) \
+	  > $(ECO_CHECKS)/route_changes.log 2>&1 || { tail -n 5 $(ECO_CHECKS)/route_changes.log; echo "eco-route-changes: FAILED"; exit 1; }
+	@sed -n '2,/^# net/p' $(ECO_CHECKS)/route_changes.txt | grep -v '^#'
+
+# Keep-out trial (review finding E5): the patch placed clear of the release route's M2 and vias,
+# then clear of its vias alone, each compared with the patch's own setup before its repair. The
+# flow does not use it; its figures are in the run record of eco-5.
+ECO_TRIAL := build/eco_keepout
+eco-keepout-trial: eco-patch
+	@mkdir -p $(ECO_TRIAL)/m2 $(ECO_TRIAL)/vias
+	@for variant in m2 vias; do \
+	  $(OPENROAD) -python eco/keepout.py $(ECO_BASE)/6_final.odb $(ECO_TRIAL)/keepout_$$variant.txt $$variant \
+	    > $(ECO_TRIAL)/keepout_$$variant.log 2>&1 || { tail -n 5 $(ECO_TRIAL)/keepout_$$variant.log; echo "eco-keepout-trial: FAILED"; exit 1; }; \
+	  ECO_KEEPOUT=$(ECO_TRIAL)/keepout_$$variant.txt ECO_BASE_DB=$(ECO_BASE)/6_final.odb ECO_REGISTERS=$(ECO_BUILD)/registers.txt \
+	    ECO_NEW_CONES=$(ECO_BUILD)/new_cones.json ECO_TERMS_CONES=$(ECO_BUILD)/terms_cones.json \
+	    ECO_OUTPUT=$(ECO_TRIAL)/$$variant/7_4_patch.odb $(OPENROAD) eco/keepout_trial.tcl > $(ECO_TRIAL)/patch_$$variant.log 2>&1 || \
+	    { tail -n 5 $(ECO_TRIAL)/patch_$$variant.log; echo "eco-keepout-trial: FAILED"; exit 1; }; \
+	  echo "keep-out $$variant: $$(grep "^keepout:" $(ECO_TRIAL)/keepout_$$variant.log)"; \
+	  grep -E "legalization moved|^ +0\* " $(ECO_TRIAL)/patch_$$variant.log | head -n 2; \
+	  $(OPENROAD) -python eco/keepout_compare.py $(ECO_BUILD)/7_4_patch.odb $(ECO_BUILD)/eco_nets.txt \
+	    $(ECO_TRIAL)/$$variant/7_4_patch.odb $(ECO_TRIAL)/$$variant/eco_nets.txt > $(ECO_TRIAL)/compare_$$variant.log 2>&1 || \
+	    { tail -n 5 $(ECO_TRIAL)/compare_$$variant.log; echo "eco-keepout-trial: FAILED"; exit 1; }; \
+	  grep "^keepout_compare:" $(ECO_TRIAL)/compare_$$variant.log; \
+	done
+	@echo "without keep-out:"; grep -E "legalization moved|^ +0\* " $(ECO_BUILD)/7_4_patch.log | head -n 2
 
 # --------------------------------------------------------------------------
 # Sign-off of release 1.1: views, own checks, the sign-off run and the views' load-back
