@@ -186,9 +186,13 @@ The plan of release 1.1, the per-stream stall counters and VERSION as a
 functional ECO on release 1.0's routed database, was reviewed in the same way
 against the release 1.0 sources. It found the five faults E1 to E5. The
 covering items are make targets, sign-off checks of the dit_tile_eco
-configuration and the run records eco-3 and eco-4. Every item named below ran
-on release 1.1's final database in eco-4, with the result given in the row.
-E5 is closed for the clock and open for the holding of untouched nets.
+configuration and the run records eco-3, eco-4 and eco-5. Every item named
+below ran on release 1.1's final database in eco-4 and again in eco-5, one
+``make signoff`` of both releases from a fresh clone, with the result given in
+the row; of the two items that only eco-5 names, ``make eco-route-changes``
+ran on eco-5's final databases and ``make eco-keepout-trial`` on eco-4's
+patch, which eco-5's equals. E5 is closed for the clock and open for the holding of untouched
+nets, after three methods (signoff/pending, eco_held_nets).
 
 .. list-table::
    :header-rows: 1
@@ -259,5 +263,10 @@ E5 is closed for the clock and open for the holding of untouched nets.
        nets_rerouted: in eco-4, at most 20 sinks on a leaf, leaf latency
        +2.6 to +17.3 ps and leaf slew at most 46.9 ps at SS, sign-off clocks
        passed; nets_rerouted 673 of 67,573 against the goal of 700, which counts
-       untouched nets that the router moved. Holding every untouched net
-       exactly stays open.
+       untouched nets that the router moved. ``make eco-route-changes`` in
+       eco-5: 87 nets that no route list names have other metal, 78 of them
+       with a removed wire on M2 to M4 over a new cell and 8 beside a new
+       wire. Holding every untouched net exactly stays open: special wires
+       and obstructions (eco-3) and a placement clear of the wires
+       (``make eco-keepout-trial``, eco-5: 85 to 167 ps more setup to win
+       back) missed.

@@ -113,10 +113,8 @@ for name in listed:
 
 low = ("M2", "M3", "M4", "VIA23", "VIA34")
 rows = []
-listed_changed = 0
 for name in sorted(eco_nets):
     if name in listed:
-        listed_changed += 1
         continue
     before = shapes(base.findNet(name))
     after = shapes(eco.findNet(name))

@@ -4,7 +4,8 @@ Runs
 Every run that decided something, in order. Slack is at the slow corner
 (SS, 0.63 V, 100 C) in the func mode. A figure that rests on the SRAMs'
 single typical view is an estimate. runs/signoff.csv is generated: the
-sign-off tool writes it with ``signoff run --record`` (route-6 for dit_tile, eco-4 for dit_tile_eco).
+sign-off tool writes it with ``signoff run --record``; its content is eco-5's
+records of both configurations, which equal route-6's (dit_tile) and eco-4's (dit_tile_eco).
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +148,15 @@ sign-off tool writes it with ``signoff run --record`` (route-6 for dit_tile, eco
    * - :doc:`eco-4`
      - 8429605 to 4624cc6 (fresh clone, build/ empty; make gds, make signoff, make eco-signoff)
      - release 1.1 repaired, finished and signed off (SIGNOFF PASS, 29 passed), own checks and views
+     - +5.2 (extracted)
+     - 0
+     - +1.3 (shift, TT)
+     - 0
+     - 0 (47,046 stock markers)
+     - 12,418 cells, 12,792 macros, core 42,646; 448 cells added, none moved
+   * - :doc:`eco-5`
+     - 137669c (fresh clone, build/ empty, one ``make signoff``)
+     - release 1.0 and 1.1 rebuilt and signed off (SIGNOFF PASS, 28 and 29 passed), own checks and views; databases byte for byte eco-4's
      - +5.2 (extracted)
      - 0
      - +1.3 (shift, TT)

@@ -29,37 +29,44 @@ as 8 / PE count, so at 6 PEs they are 12,800 and 24,000 cycles.
 
 **Release 1.1. The ECO'd tile is signed off.** It adds PACK_STALL_CYCLES
 (0x02C), GRAD_STALL_CYCLES (0x030) and VERSION (0x034) as a functional ECO on
-release 1.0's final database (eco/, runs/eco-3, runs/eco-4): 448 cells added
-and none moved or removed, so the rest of the layout is release 1.0's. On the
-build of run eco-4, a fresh clone with build/ empty at the start, `signoff run
-signoff/dit_tile_eco.toml --record` reads SIGNOFF PASS (29 checks passed, none
-open), and the release runs of both configurations (`--release`) on that build
-read SIGNOFF PASS (dit_tile 29 passed, dit_tile_eco 30, the comparison with
-runs/signoff.csv among them). runs/signoff.csv comes from that build's records
-of both. That build took `make gds`, `make signoff` and `make eco-signoff` in
-turn, because the repair stage changed while it ran; runs/eco-4 lists every
-command and commit. Release 1.1 is commit 4f2fb12 ("Release 1.1, signed off");
-its figures come from the build of eco-4 at 4624cc6, and the release commit
-adds only the corrected views check, documents and run records.
+release 1.0's final database (eco/, runs/eco-3, runs/eco-4, runs/eco-5): 448
+cells added and none moved or removed, so the rest of the layout is release
+1.0's. One `make signoff` from a fresh clone of commit 137669c, with build/
+empty, rebuilt release 1.0 (byte for byte route-6's netlists and DEF) and
+built, checked and signed off both releases in run eco-5, in 3 h 1 min:
+`signoff run signoff/dit_tile.toml --record` and `signoff run
+signoff/dit_tile_eco.toml --record` read SIGNOFF PASS (28 and 29 checks
+passed), and the own checks and check-views of both passed. The release runs
+of both configurations (`--release`) on that build read SIGNOFF PASS
+(dit_tile 29 passed, dit_tile_eco 30, the comparison with runs/signoff.csv among them). runs/signoff.csv
+comes from that build's records of both. eco-5's databases are byte for byte
+those of eco-4, whose build took several commands. Release 1.1 is commit
+4f2fb12 ("Release 1.1, signed off"); 137669c differs from it only in the
+README. The commits after 137669c add two make targets outside `make signoff`
+(eco-route-changes and eco-keepout-trial), one row of signoff/pending whose
+key names no sign-off check (eco_held_nets, below), and documents; the
+figures below come from eco-5 at 137669c.
 
-![ECO'd tile](runs/eco-4.png)
+![ECO'd tile](runs/eco-5.png)
 
-Release 1.1's figures, from eco-4 (commit 4624cc6, on release 1.0's
-route-6 database), where they differ from release 1.0's:
+Release 1.1's figures, from eco-5 (one `make signoff` of commit 137669c, on
+release 1.0's database rebuilt equal to route-6's; every figure equal to
+eco-4's), where they differ from release 1.0's:
 
 | target | limit | measured, release 1.1 | run |
 |---|---|---|---|
-| setup in every mode and corner | 1.111 ns at SS, no negative slack | +5.2 ps worst (func SS, port path grad_out_ready; +24.9 ps in 1.0); shift +3.51 ns | eco-4 |
-| hold in every mode and corner | no negative slack | +1.3 ps worst (shift TT); func +5.2 ps at FF, +13.9 ps at TT, +15.8 ps at SS | eco-4 |
-| ECO goals | cells added at most 450, none removed or moved, nets rerouted at most 700 | 448 added, 0 removed, 0 moved, 10 resized; 673 of 67,573 nets rerouted | eco-4 |
-| clock leaves | no leaf over release 1.0's largest (20 sinks) | 10 leaves took new flops, at most 20 sinks, latency +2.6 to +17.3 ps, slew up to 46.9 ps at SS | eco-4 |
-| clock-pin slew | 60 ps at TT | 41.1 ps | eco-4 |
-| placed cells, utilization | | 65,721 cells, 59.58% | eco-4 |
-| scan | 16 balanced chains, flushed | 13 chains of 1,154 flops and 3 of 1,153, all flushed | eco-4 own checks |
-| equivalence, gate-level simulation, bench | final netlist equal to the patched RTL; bench passes | equiv, rtl and gatesim passed; 16 bench items with stall_counters | eco-4 |
-| coverage, mutants | as release 1.0 | 99.55% lines, 99.34% branches; 100% and 80%, same survivors | eco-4 |
-| IR drop, power | 3% per rail | 1.77% at 78.63 mW (estimate) | eco-4 |
-| hand-off views | loaded back, timing agrees with sign-off | every setup and hold figure equal to sign-off's to 0.1 ps (bar 1 ps) | eco-4 build, check-views |
+| setup in every mode and corner | 1.111 ns at SS, no negative slack | +5.2 ps worst (func SS, port path grad_out_ready; +24.9 ps in 1.0); shift +3.51 ns | eco-5 |
+| hold in every mode and corner | no negative slack | +1.3 ps worst (shift TT); func +5.2 ps at FF, +13.9 ps at TT, +15.8 ps at SS | eco-5 |
+| ECO goals | cells added at most 450, none removed or moved, nets rerouted at most 700 | 448 added, 0 removed, 0 moved, 10 resized; 673 of 67,573 nets rerouted | eco-5 |
+| untouched nets held (review finding E5) | every net that no route list names keeps its wiring | open: 87 such nets have other metal (78 with a removed wire over a new cell, 8 beside a new wire, 1 with 6 nm less wire end); signoff/pending, eco_held_nets | eco-5, make eco-route-changes |
+| clock leaves | no leaf over release 1.0's largest (20 sinks) | 10 leaves took new flops, at most 20 sinks, latency +2.6 to +17.3 ps, slew up to 46.9 ps at SS | eco-5 |
+| clock-pin slew | 60 ps at TT | 41.1 ps | eco-5 |
+| placed cells, utilization | | 65,721 cells, 59.58% | eco-5 |
+| scan | 16 balanced chains, flushed | 13 chains of 1,154 flops and 3 of 1,153, all flushed | eco-5 own checks |
+| equivalence, gate-level simulation, bench | final netlist equal to the patched RTL; bench passes | equiv, rtl and gatesim passed; 16 bench items with stall_counters | eco-5 |
+| coverage, mutants | as release 1.0 | 99.55% lines, 99.34% branches; 100% and 80%, same survivors | eco-5 |
+| IR drop, power | 3% per rail | 1.77% at 78.63 mW (estimate) | eco-5 |
+| hand-off views | loaded back, timing agrees with sign-off | every setup and hold figure equal to sign-off's to 0.1 ps (bar 1 ps) | eco-5 build, check-views |
 
 The figures in the table below are release 1.0's, from route-6 (commit
 5a7a98b).
@@ -136,16 +143,25 @@ Closed, each in route-6 unless named:
 - Release 1.1's repair stage routes its delay cells by the route that routed
   the patch, with the breaks joined: 3 delay cells, 6 nets, 0 violations in
   eco-4, on a database with hold misses down to -13.5 ps.
+- One `make signoff` from a fresh clone of 137669c, with build/ empty,
+  rebuilds release 1.0 and the ECO and signs off both (SIGNOFF PASS for
+  dit_tile and dit_tile_eco, own checks and check-views of both passed), in
+  3 h 1 min (runs/eco-5). Its databases are byte for byte eco-4's.
 
 Open and known weaknesses:
-- Release 1.1 does not hold every untouched net exactly (review finding E5):
-  the router moved about 85 nets that neither the patch nor the repair
-  listed; nets_rerouted is 673 against its goal of 700. The held-net route
-  tried first did not converge on the patch (runs/eco-3).
-- Release 1.1's build of record took `make gds`, `make signoff`,
-  `make eco-signoff` twice and `make check-views` on one fresh clone, because
-  the repair stage and the views check changed while it ran (runs/eco-4). One
-  uninterrupted `make signoff` of the final commit was not run.
+- Release 1.1 does not hold every untouched net exactly (review finding E5),
+  listed in signoff/pending as eco_held_nets. `make eco-route-changes` finds
+  87 nets that no route list names with other metal after the ECO (eco-5):
+  78 with a removed wire on M2 to M4 over a new cell, 8 beside a new wire,
+  and 1 whose joined worker break lost 6 nm of wire end; 38 more changed
+  only in how a joined break is written. nets_rerouted is 673 against its
+  goal of 700. Three methods missed: holding the other nets as special wires
+  did not converge, holding them as obstructions found 58 held nets under
+  new cells (both eco-3), and placing the new cells clear of the release
+  route's M2 and vias (`make eco-keepout-trial`, eco-5) left 85 to 167 ps
+  more setup to win back before the patch's repair, which then stopped on a
+  dont_touch net. The figures point to the patch's cells in free sites under
+  the release route's wires as the limit.
 - Release 1.1 has less margin than 1.0: grad_out_ready's setup is +5.2 ps
   (the stall gates load the port's input buffer) and shift hold at TT +1.3 ps.
 - Release 1.0's own ECO stage (flow/eco.tcl) keeps its fallback, a hold
@@ -196,6 +212,8 @@ and runs `signoff run --early` on the placed database.
 | `make eco-route` | release 1.1: the patch routed among the existing wires, with the release route's broken wires joined |
 | `make eco-repair` | release 1.1: flavour swaps and delay cells (eco/repair.sh), one mode and corner a session, the delay cells' route, and the check of every mode and corner |
 | `make eco-signoff` | release 1.1: route, repair, fill, GDS, views, `make eco-checks`, `make eco-leaves`, `signoff run signoff/dit_tile_eco.toml --record` and `make check-views` |
+| `make eco-route-changes` | release 1.1: a report of the nets whose wiring the ECO changed without a route list naming them, by kind (not part of `make signoff`) |
+| `make eco-keepout-trial` | release 1.1: the patch placed clear of the release route's M2 and vias, and clear of its vias alone, set beside the flow's patch (a trial, not part of `make signoff`) |
 | `make ci-flow` | `make place` plus the floorplan, constraint and withdrawn-macro checks |
 
 One `make signoff` from a fresh clone rebuilds every result from the
