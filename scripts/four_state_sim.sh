@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 work=${FOUR_STATE_WORK:-build/checks/four_state}
 rtl_dir=${FOUR_STATE_RTL:-rtl}
 timeout_s=${FOUR_STATE_TIMEOUT:-300}
+read -r -a extra_files <<< "${FOUR_STATE_EXTRA:-}"
 start=$(date +%s)
 
 fail() {
@@ -27,15 +28,16 @@ for name in json.load(open("design.json"))["files"]:
     print(sys.argv[1] + name[3:] if name.startswith("rtl/") else name)
 ' "$rtl_dir")
 [ "${#rtl_files[@]}" -gt 0 ] || fail "design.json lists no sources"
-for file in "${rtl_files[@]}" tb/models/*.sv tests/four_state/four_state_tb.sv; do
+for file in "${rtl_files[@]}" "${extra_files[@]}" tb/models/*.sv tests/four_state/four_state_tb.sv; do
     [ -f "$file" ] || fail "missing source $file"
 done
 echo "four_state_sim: ${#rtl_files[@]} sources from $rtl_dir"
+[ "${#extra_files[@]}" -eq 0 ] || echo "four_state_sim: extra models ${extra_files[*]}"
 
 # Compile with Icarus
 # Icarus warns that constant selects make always_comb blocks sensitive to whole vectors, which changes no result.
 if ! timeout "$timeout_s" iverilog -g2012 -o "$work/four_state_tb.vvp" -s four_state_tb \
-    "${rtl_files[@]}" tb/models/*.sv tests/four_state/four_state_tb.sv > "$work/compile.log" 2>&1; then
+    "${rtl_files[@]}" "${extra_files[@]}" tb/models/*.sv tests/four_state/four_state_tb.sv > "$work/compile.log" 2>&1; then
     grep -v "sorry: constant selects" "$work/compile.log" | tail -n 20
     fail "iverilog could not compile the testbench, see $work/compile.log"
 fi

@@ -14,7 +14,7 @@ colours = {
     "die": 0x000000, "keepout": 0xff0000, "macro": 0x3050a0, "pin": 0xffa000,
     "u_pe_array": 0x2ca02c, "u_packer": 0xd62728, "u_grad_unpack": 0x9467bd, "u_grad_out": 0x8c564b,
     "u_operand_steer": 0x17becf, "g_slot": 0x1f77b4, "u_sequencer": 0xe377c2, "skid": 0xbcbd22, "-": 0xb0b0b0,
-    "eco": 0xff00ff,
+    "eco": 0xff00ff, "spare": 0x000000,
 }
 
 layout = db.Layout()

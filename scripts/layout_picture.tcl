@@ -28,7 +28,9 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set unit [lindex [split [string trimleft $name "\\"] "."] 0]
-  if {$unit eq $name} {
+  if {[string match spare_* $name]} {
+    set unit "spare"
+  } elseif {$unit eq $name} {
     set unit "-"
   }
   set kind [expr {[$master isBlock] ? "macro" : "cell"}]

@@ -12,8 +12,9 @@ proc fail {message} {
 }
 
 # Load one corner, as sign-off does
+# CHECK_SPEF=placement times an unrouted database on the placement estimate instead.
 foreach file [list $::env(CHECK_DB) $spef] {
-  if {![file exists $file]} {
+  if {$file ne "placement" && ![file exists $file]} {
     fail "missing $file"
   }
 }
@@ -22,8 +23,14 @@ suppress_message STA 1212
 foreach lib [concat [cell_libs $lib_vt_list $corner] $macro_libs] {
   read_liberty $lib
 }
-read_spef $spef
-set ::clock_tree_built 1
+if {$spef eq "placement"} {
+  set_parasitic_layers
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+}
+# CHECK_CLOCKS=ideal keeps ideal clocks, for a database without its tree
+set ::clock_tree_built [expr {!([info exists ::env(CHECK_CLOCKS)] && $::env(CHECK_CLOCKS) eq "ideal")}]
 read_sdc constraints/$design_name.$mode.sdc
 puts "path_classes: $mode mode, $corner corner, parasitics from $spef"
 
@@ -43,6 +50,12 @@ set classes [list \
   "packer select" [list -to [get_cells u_packer.*]] \
   "operand transpose wiring" [list -from [get_cells {in_row* in_col* u_operand_steer.*}] -to [get_cells u_pe_array.*]] \
   "AXI4-Lite" [list -from [get_clocks axi_clk] -to [get_clocks axi_clk]] \
+  "emb_in" [list -from [get_ports emb_in_*]] \
+  "emb_in_ready" [list -to [get_ports emb_in_ready]] \
+  "grad_in" [list -from [get_ports grad_in_*]] \
+  "grad_in_ready" [list -to [get_ports grad_in_ready]] \
+  "pack_out_ready" [list -from [get_ports pack_out_ready]] \
+  "grad_out_ready" [list -from [get_ports grad_out_ready]] \
   "ports" [list -from [all_inputs]] \
   "ports" [list -to [all_outputs]] \
 ]
