@@ -28,8 +28,9 @@ GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds
 # The project's own checks, run by make signoff beside the sign-off tool
 SIGNOFF_CHECKS ?= own-checks
 
-.PHONY: all synth floorplan scan pdn place cts route eco finish gds signoff ci-flow clean-flow
+.PHONY: all synth floorplan scan pdn place cts route eco finish gds signoff signoff-verdict ci-flow clean-flow
 .PHONY: check-floorplan check-floorplan-fails check-constraints check-constraints-fails check-withdrawn-macro
+.PHONY: release-1-0-unchanged release-1-0-unchanged-fails
 
 all: place
 
@@ -100,23 +101,49 @@ gds: finish
 # Sign-off runs even when a project check fails, and either failure fails the target.
 # The hand-off views are built first and loaded back against the sign-off figures after it.
 # Release 1.0 (dit_tile) is built and signed off first, then release 1.1 (dit_tile_eco) as the
-# functional ECO on its routed database (eco/eco.mk).
+# functional ECO on its routed database (eco/eco.mk). Release 2.0 (dit_tile_1g, release2/release2.mk)
+# is built and signed off beside them, each flow at its pinned thread counts; its log is printed at
+# the end. Releases 1.0 and 1.1 must read SIGNOFF PASS, and release 2.0 PASS or OPEN.
 SIGNOFF_FLAGS ?= --record
+RELEASE_2_LOG := build/release2.log
 
-signoff: gds
+signoff:
+	@mkdir -p build
 	@failed=""; \
-	$(MAKE) --no-print-directory views || failed="$$failed views"; \
-	for target in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
-	$(MAKE) --no-print-directory check-views check-views-fails || failed="$$failed check-views"; \
-	$(MAKE) --no-print-directory eco-signoff || failed="$$failed release-1.1"; \
+	$(MAKE) --no-print-directory r2-signoff > $(RELEASE_2_LOG) 2>&1 & release2=$$!; \
+	if $(MAKE) --no-print-directory gds; then \
+	  $(MAKE) --no-print-directory views || failed="$$failed views"; \
+	  for target in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  done; \
+	  $(MAKE) --no-print-directory signoff-verdict SIGNOFF_NAME=$(DESIGN) || failed="$$failed sign-off"; \
+	  $(MAKE) --no-print-directory release-1-0-unchanged release-1-0-unchanged-fails || failed="$$failed release-1.0-unchanged"; \
+	  $(MAKE) --no-print-directory check-views check-views-fails || failed="$$failed check-views"; \
+	  $(MAKE) --no-print-directory eco-signoff || failed="$$failed release-1.1"; \
+	else \
+	  failed="$$failed flow"; \
+	fi; \
+	wait $$release2 || failed="$$failed release-2.0"; \
+	echo "signoff: release 2.0, from $(RELEASE_2_LOG)"; cat $(RELEASE_2_LOG); \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: passed"
 
+# One sign-off run whose log must end in SIGNOFF PASS (scripts/signoff_verdict.sh)
+# OPEN and PARTIAL exit 0 as well, so the exit status alone would pass them. The log lies beside
+# build/signoff/NAME/, which every run empties.
+SIGNOFF_NAME ?= $(DESIGN)
+SIGNOFF_ALLOWED ?= PASS
+SIGNOFF_LOG = build/signoff/$(SIGNOFF_NAME).verdict.log
+
+signoff-verdict:
+	@mkdir -p build/signoff
+	@rm -f $(SIGNOFF_LOG)
+	@$(SIGNOFF) run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG)
+	@bash scripts/signoff_verdict.sh $(SIGNOFF_NAME) $(SIGNOFF_LOG) $(SIGNOFF_ALLOWED)
+
 include flow/views.mk
 include eco/eco.mk
+include release2/release2.mk
 
 # --------------------------------------------------------------------------
 # Flow checks
@@ -167,6 +194,74 @@ check-withdrawn-macro:
 	fi
 	@grep "withdrawn macro" build/flow_checks/withdrawn/synth.log
 	@echo "check-withdrawn-macro: passed, synthesis refused the withdrawn macro"
+
+# Release 1.0's netlists, DEF and GDS against route-6's digests (design review, finding S1)
+RELEASE_1_0_DIR ?= build/dit_tile
+RELEASE_1_0_DIGESTS := runs/route-6.sha256
+RELEASE_1_0_BAD := build/checks/release_1_0
+# FLIP_BYTE file offset: the byte's lowest bit inverted in place
+FLIP_BYTE = python3 -c 'import sys; f = open(sys.argv[1], "r+b"); f.seek(int(sys.argv[2])); b = f.read(1)[0]; f.seek(-1, 1); f.write(bytes([b ^ 1]))'
+
+release-1-0-unchanged:
+	@bash scripts/release_unchanged.sh check $(RELEASE_1_0_DIGESTS) $(RELEASE_1_0_DIR)
+
+# The comparison must reject one changed byte of 6_final.def, one changed byte of the GDS outside
+# its dates, a missing file and a malformed digest line, and the GDS comparison must pass changed dates
+release-1-0-unchanged-fails:
+	@rm -rf $(RELEASE_1_0_BAD) && mkdir -p $(RELEASE_1_0_BAD)/def $(RELEASE_1_0_BAD)/gds $(RELEASE_1_0_BAD)/missing
+	@for file in 1_synth.v 6_final.v 6_final.def 6_final.gds; do \
+	  test -f $(RELEASE_1_0_DIR)/$$file || { echo "release-1-0-unchanged-fails: FAILED, no $(RELEASE_1_0_DIR)/$$file"; exit 1; }; \
+	  ln -s $(abspath $(RELEASE_1_0_DIR))/$$file $(RELEASE_1_0_BAD)/gds/$$file; \
+	  ln -s $(abspath $(RELEASE_1_0_DIR))/$$file $(RELEASE_1_0_BAD)/missing/$$file; \
+	done
+	@echo "release-1-0-unchanged-fails: one byte of 6_final.def changed"
+	@cp $(RELEASE_1_0_DIR)/1_synth.v $(RELEASE_1_0_DIR)/6_final.v $(RELEASE_1_0_DIR)/6_final.def $(RELEASE_1_0_BAD)/def/
+	@ln -s $(abspath $(RELEASE_1_0_DIR))/6_final.gds $(RELEASE_1_0_BAD)/def/6_final.gds
+	@$(FLIP_BYTE) $(RELEASE_1_0_BAD)/def/6_final.def $$(( $$(stat -c %s $(RELEASE_1_0_BAD)/def/6_final.def) / 2 ))
+	@if bash scripts/release_unchanged.sh check $(RELEASE_1_0_DIGESTS) $(RELEASE_1_0_BAD)/def > $(RELEASE_1_0_BAD)/def.log 2>&1; then \
+	  cat $(RELEASE_1_0_BAD)/def.log; echo "release-1-0-unchanged-fails: FAILED, the changed DEF passed"; exit 1; \
+	fi
+	@grep "FAIL" $(RELEASE_1_0_BAD)/def.log
+	@grep -q "release_unchanged: FAILED: 6_final.def$$" $(RELEASE_1_0_BAD)/def.log || \
+	  { cat $(RELEASE_1_0_BAD)/def.log; echo "release-1-0-unchanged-fails: FAILED, not exactly 6_final.def was named"; exit 1; }
+	@echo "release-1-0-unchanged-fails: one byte of the GDS's library name changed, then one of its dates"
+	@rm $(RELEASE_1_0_BAD)/gds/6_final.gds && cp $(RELEASE_1_0_DIR)/6_final.gds $(RELEASE_1_0_BAD)/gds/
+	@$(FLIP_BYTE) $(RELEASE_1_0_BAD)/gds/6_final.gds 38
+	@if python3 scripts/compare_gds.py $(RELEASE_1_0_DIR)/6_final.gds $(RELEASE_1_0_BAD)/gds/6_final.gds > $(RELEASE_1_0_BAD)/gds_compare.log 2>&1; then \
+	  cat $(RELEASE_1_0_BAD)/gds_compare.log; echo "release-1-0-unchanged-fails: FAILED, compare_gds.py passed the changed GDS"; exit 1; \
+	fi
+	@grep -A 2 "compare_gds: FAIL" $(RELEASE_1_0_BAD)/gds_compare.log
+	@grep -q "compare_gds: FAIL first difference at record 3, byte 38" $(RELEASE_1_0_BAD)/gds_compare.log || \
+	  { cat $(RELEASE_1_0_BAD)/gds_compare.log; echo "release-1-0-unchanged-fails: FAILED, the LIBNAME byte was not found"; exit 1; }
+	@if bash scripts/release_unchanged.sh check $(RELEASE_1_0_DIGESTS) $(RELEASE_1_0_BAD)/gds > $(RELEASE_1_0_BAD)/gds.log 2>&1; then \
+	  cat $(RELEASE_1_0_BAD)/gds.log; echo "release-1-0-unchanged-fails: FAILED, the changed GDS passed"; exit 1; \
+	fi
+	@grep "FAIL" $(RELEASE_1_0_BAD)/gds.log
+	@grep -q "release_unchanged: FAILED: 6_final.gds$$" $(RELEASE_1_0_BAD)/gds.log || \
+	  { cat $(RELEASE_1_0_BAD)/gds.log; echo "release-1-0-unchanged-fails: FAILED, not exactly 6_final.gds was named"; exit 1; }
+	@$(FLIP_BYTE) $(RELEASE_1_0_BAD)/gds/6_final.gds 38
+	@$(FLIP_BYTE) $(RELEASE_1_0_BAD)/gds/6_final.gds 10
+	@python3 scripts/compare_gds.py $(RELEASE_1_0_DIR)/6_final.gds $(RELEASE_1_0_BAD)/gds/6_final.gds > $(RELEASE_1_0_BAD)/gds_dates.log 2>&1 || \
+	  { cat $(RELEASE_1_0_BAD)/gds_dates.log; echo "release-1-0-unchanged-fails: FAILED, a changed date was taken as a difference"; exit 1; }
+	@grep "compare_gds: PASS" $(RELEASE_1_0_BAD)/gds_dates.log
+	@rm -f $(RELEASE_1_0_BAD)/def/*.v $(RELEASE_1_0_BAD)/def/6_final.def $(RELEASE_1_0_BAD)/gds/6_final.gds
+	@echo "release-1-0-unchanged-fails: 6_final.v missing"
+	@rm $(RELEASE_1_0_BAD)/missing/6_final.v
+	@if bash scripts/release_unchanged.sh check $(RELEASE_1_0_DIGESTS) $(RELEASE_1_0_BAD)/missing > $(RELEASE_1_0_BAD)/missing.log 2>&1; then \
+	  cat $(RELEASE_1_0_BAD)/missing.log; echo "release-1-0-unchanged-fails: FAILED, the folder without 6_final.v passed"; exit 1; \
+	fi
+	@grep "FAIL" $(RELEASE_1_0_BAD)/missing.log
+	@grep -q "release_unchanged: FAILED: 6_final.v$$" $(RELEASE_1_0_BAD)/missing.log || \
+	  { echo "release-1-0-unchanged-fails: FAILED, not exactly 6_final.v was named"; exit 1; }
+	@echo "release-1-0-unchanged-fails: a digest line one digit short"
+	@sed '/^6_final.def /s/.$$//' $(RELEASE_1_0_DIGESTS) > $(RELEASE_1_0_BAD)/short.sha256
+	@if bash scripts/release_unchanged.sh check $(RELEASE_1_0_BAD)/short.sha256 $(RELEASE_1_0_DIR) > $(RELEASE_1_0_BAD)/short.log 2>&1; then \
+	  cat $(RELEASE_1_0_BAD)/short.log; echo "release-1-0-unchanged-fails: FAILED, the short digest line passed"; exit 1; \
+	fi
+	@grep "FAIL" $(RELEASE_1_0_BAD)/short.log
+	@grep -q "line 4 is malformed" $(RELEASE_1_0_BAD)/short.log || \
+	  { echo "release-1-0-unchanged-fails: FAILED, the short line was not named"; exit 1; }
+	@echo "release-1-0-unchanged-fails: passed, the changed DEF and GDS, the missing netlist and the short digest line were caught"
 
 # --------------------------------------------------------------------------
 # Continuous integration

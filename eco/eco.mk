@@ -198,7 +198,7 @@ eco-signoff: eco-gds
 	$(MAKE) --no-print-directory views $(ECO_VIEWS_FLAGS) || failed="$$failed views"; \
 	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
 	$(MAKE) --no-print-directory eco-leaves || failed="$$failed eco-leaves"; \
-	$(SIGNOFF) run signoff/$(ECO_DESIGN).toml $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory signoff-verdict SIGNOFF_NAME=$(ECO_DESIGN) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory check-views check-views-fails $(ECO_VIEWS_FLAGS) || failed="$$failed check-views"; \
 	if [ -n "$$failed" ]; then echo "eco-signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "eco-signoff: passed"

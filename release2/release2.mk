@@ -120,12 +120,12 @@ R2_VIEWS_FLAGS = -C $(R2_BUILD) -f flow/views.mk BUILD=. DESIGN=$(DESIGN) SIGNOF
 r2-views:
 	$(MAKE) --no-print-directory $(R2_VIEWS_FLAGS) views
 
-# Sign-off of release 2.0, which may stay open; a failed or unreadable verdict fails
+# Sign-off of release 2.0, which may read OPEN while a target stays listed in signoff/pending
 r2-signoff: r2-gds
 	@failed=""; \
 	$(MAKE) --no-print-directory r2-views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory r2-checks || failed="$$failed r2-checks"; \
-	$(SIGNOFF) run signoff/$(R2_DESIGN).toml $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory signoff-verdict SIGNOFF_NAME=$(R2_DESIGN) SIGNOFF_ALLOWED=PASS,OPEN || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory $(R2_VIEWS_FLAGS) check-views check-views-fails || failed="$$failed check-views"; \
 	if [ -n "$$failed" ]; then echo "r2-signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "r2-signoff: passed"

@@ -135,6 +135,7 @@ for {set y [expr {[$core yMin] + [dbu [expr {$pitch_y / 2}]]}]} {$y < [$core yMa
       incr cells
     }
     $tie_net setDoNotTouch 1
+    puts [format "spares: %s at (%.3f, %.3f) um" $cluster [expr {double($x0 - $cluster_width) / $dbu}] [expr {double([[$row getBBox] yMin]) / $dbu}]]
     incr clusters
   }
 }

@@ -43,8 +43,11 @@ own, eco_held_nets, whose key names no sign-off check), each with its own
 Release 1.0 came out equal to eco-4's base, which was route-6's byte for
 byte: 1_synth.v, 6_final.v, 6_final.def and scan_chains.txt byte for byte,
 and 6_final.gds in all of its 14,152,125 records but the 95 that carry the
-library's and the structures' dates (BGNLIB and BGNSTR), by a comparison
-record by record that the repository does not keep.
+library's and the structures' dates (BGNLIB and BGNSTR). The record by record
+comparison is scripts/compare_gds.py, and rerun on this build's and eco-4's
+6_final.gds it reads "PASS 14152125 records equal but for the dates of 95 of
+95 BGNLIB and BGNSTR records". runs/route-6.sha256 keeps this build's
+digests of the three files and of the GDS with its dates zeroed.
 
 Release 1.1 came out equal to eco-4 as well: its synthesized netlist, cones,
 patch (7_4_patch.odb), routed database (6_4_route.odb), repaired database

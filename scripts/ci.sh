@@ -42,6 +42,9 @@ step "signoff lock, design, bench, coverage, mutants" signoff_partial build/ci/s
 step "release 1.1 patched copy" make --no-print-directory eco-unchanged
 step "signoff lock, design, bench of release 1.1" signoff_partial build/ci/signoff_eco.log \
     signoff run signoff/dit_tile_eco.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_eco
+step "release 2.0 build folder" make --no-print-directory r2-copy
+step "signoff lock, design, bench of release 2.0" signoff_partial build/ci/signoff_1g.log \
+    signoff run signoff/dit_tile_1g.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_1g
 step "flow through global placement and its checks" make --no-print-directory ci-flow
 step "signoff early on the placed database" signoff_partial build/ci/signoff_early.log \
     signoff run signoff/dit_tile.toml --early build/dit_tile/5_place.odb -j "$jobs"

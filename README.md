@@ -155,7 +155,12 @@ Open and known weaknesses:
   78 with a removed wire on M2 to M4 over a new cell, 8 beside a new wire,
   and 1 whose joined worker break lost 6 nm of wire end; 38 more changed
   only in how a joined break is written. nets_rerouted is 673 against its
-  goal of 700. Three methods missed: holding the other nets as special wires
+  goal of 700. Sign-off's 673 is the report's 674 without that last net,
+  g_slot[2].u_pair.g_banks.u_bank_5.read_data[64], whose centre lines and
+  vias are release 1.0's and whose lost 6 nm is only the default end
+  extension of an M4 segment that the join replaced, and the two final DEFs
+  compared by centre lines, vias and patches give exactly 673 changed nets.
+  Three methods missed: holding the other nets as special wires
   did not converge, holding them as obstructions found 58 held nets under
   new cells (both eco-3), and placing the new cells clear of the release
   route's M2 and vias (`make eco-keepout-trial`, eco-5) left 85 to 167 ps
@@ -206,12 +211,13 @@ and runs `signoff run --early` on the placed database.
 | `make gds` | the whole flow: clock tree, shift-mode repair, global and detailed route, ECO stage, fill and GDS |
 | `make views` | the hand-off views into build/dit_tile/views/: GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, plain SDC per mode and corner |
 | `make own-checks` | the project's own checks, each with its failing case (below) |
-| `make signoff` | `make gds`, `make views`, the own checks, `signoff run signoff/dit_tile.toml --record`, `make check-views`, then `make eco-signoff` for release 1.1 |
+| `make signoff` | `make gds`, `make views`, the own checks, `signoff run signoff/dit_tile.toml --record`, `make check-views`, then `make eco-signoff` for release 1.1; it fails unless both sign-off runs end in SIGNOFF PASS (`make signoff-verdict`, log in build/signoff/NAME.verdict.log) |
+| `make release-1-0-unchanged` | after a build, compares release 1.0's 1_synth.v, 6_final.v, 6_final.def and 6_final.gds (dates zeroed, scripts/compare_gds.py) with route-6's digests in runs/route-6.sha256 (design review, finding S1); `make release-1-0-unchanged-fails` shows it failing |
 | `make eco-cones` | release 1.1: the patched copy in build/eco, its synthesis, and the registers that changed against release 1.0 |
 | `make eco-patch` | release 1.1: the patch on release 1.0's final database, placed, clocked and stitched |
 | `make eco-route` | release 1.1: the patch routed among the existing wires, with the release route's broken wires joined |
 | `make eco-repair` | release 1.1: flavour swaps and delay cells (eco/repair.sh), one mode and corner a session, the delay cells' route, and the check of every mode and corner |
-| `make eco-signoff` | release 1.1: route, repair, fill, GDS, views, `make eco-checks`, `make eco-leaves`, `signoff run signoff/dit_tile_eco.toml --record` and `make check-views` |
+| `make eco-signoff` | release 1.1: route, repair, fill, GDS, views, `make eco-checks`, `make eco-leaves`, `signoff run signoff/dit_tile_eco.toml --record`, which must read SIGNOFF PASS, and `make check-views` |
 | `make eco-route-changes` | release 1.1: a report of the nets whose wiring the ECO changed without a route list naming them, by kind (not part of `make signoff`) |
 | `make eco-keepout-trial` | release 1.1: the patch placed clear of the release route's M2 and vias, and clear of its vias alone, set beside the flow's patch (a trial, not part of `make signoff`) |
 | `make ci-flow` | `make place` plus the floorplan, constraint and withdrawn-macro checks |
