@@ -270,3 +270,80 @@ nets, after three methods (signoff/pending, eco_held_nets).
        and obstructions (eco-3) and a placement clear of the wires
        (``make eco-keepout-trial``, eco-5: 85 to 167 ps more setup to win
        back) missed.
+
+Release 2.0
+-----------
+
+The plan of release 2.0, release 1.1's RTL built again for 1 GHz at the slow
+corner as a drop-in for the same die, was reviewed against release 1.0's flow,
+constraints and run records and the draft limits of dit_tile_1g. It found the
+five faults S1 to S5. The covering items are make targets, sign-off checks of
+the dit_tile_1g configuration and the run records speed-1, speed-2 and
+gates-1. Every figure below comes from speed-2, the first complete build of
+release 2.0 (several make commands on one build folder), unless another run
+is named. One ``make signoff`` of all three releases from a fresh clone has
+not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 35 12
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Every stage script reads flow/settings.tcl and the func SDC at fixed
+       paths, with release 1.0's periods, and design_name is also the GDS top
+       cell, so release 2.0 could take its own settings only by editing
+       release 1.0's files.
+     - high
+     - release2/copy.sh builds build/dit_tile_1g from copies of release
+       1.0's stage scripts and release 1.1's repair scripts, unchanged, and
+       installs 2.0's settings (release2/settings.tcl, which reads release
+       1.0's as flow/settings_1_0.tcl) and 2.0's func SDC under the names that
+       the scripts read. The stages run in that folder; the top cell stays
+       dit_tile.
+     - sign-off sdc on dit_tile_1g at 1.0 and 2.0 ns (speed-2, and
+       ``--early`` on the placed database), ``make release-1-0-unchanged``
+       with its failing case (gates-1); the comparison inside one
+       ``make signoff`` of all three releases is still to run
+   * - S2
+     - A dont_touch spare flop stops the tree builder (ODB-0370), and a spare
+       scan flop fails the chain coverage.
+     - high
+     - release2/spares.tcl places 65 clusters before global placement, fixed
+       on a 24 x 21.6 um grid. The combinational spares and their tie cells
+       are dont_touch; the spare flops are non-scan DFFHQNx1 on the core
+       clock, left free, so the chain checks, which count SDFH flops, leave
+       them out.
+     - clock tree stage of speed-1 and speed-2 (65 spare flops clocked),
+       ``make r2-checks`` (chain tracer, balance and floorplan), sign-off
+       equiv and frozen on dit_tile_1g
+   * - S3
+     - The ready-port predictions mixed bases and took placement optimism,
+       so a port judged safe at placement could miss after the tree.
+     - high
+     - Both ready ports get a registered-ready stage from the start
+       (dit_stream_out, release2/1_timing.patch): each port loads five flops
+       at its pins. Classes are judged after the tree with propagated clocks.
+     - ``make r2-classes`` at placement and after the tree (speed-1), sign-off
+       slack (speed-2): pack_out_ready +239.4, +181.3 ps and grad_out_ready
+       +184.4, +114.7 ps at placement and after the tree
+   * - S4
+     - Release 1.0's engineering-change stage would be 2.0's only post-route
+       repair, and its hold-buffer fallback never routed clean.
+     - high
+     - 2.0's post-route repair is release 1.1's eco/repair.sh, copied
+       unchanged. Global route repairs shift-mode hold of the 2,117 scan hops
+       between clock leaves to 20 ps (release2/grt_scan.tcl).
+     - the repair stage of speed-2 and its trial with the hold target raised
+       to 25 ps, hold in both modes at FF, TT and SS at sign-off
+   * - S5
+     - The locked pending list lets a released level read SIGNOFF OPEN, which
+       exits 0, and make signoff counted it as passed.
+     - medium
+     - make signoff passes dit_tile and dit_tile_eco only on SIGNOFF PASS
+       (``make signoff-verdict``); release 2.0 may read OPEN.
+     - the gate on a copy whose dit_tile read OPEN (gates-1)

@@ -694,3 +694,92 @@ is taken as final.
 The figures of these notes come from route-6, whose sign-off run ended
 SIGNOFF PASS, so the views of that layout may be handed off. The views of a
 layout that is not signed off are for planning only.
+
+Release 2.0, the 1 GHz speed grade
+----------------------------------
+
+Release 2.0 is the same tile for the die's faster bin: 1.0 GHz at the SS
+corner. It is a drop-in for releases 1.0 and 1.1. The outline, the top cell
+name (dit_tile), the ports, the pin shapes and their order, the macros, the
+function, the register map and the cycles per sample are theirs, and VERSION
+still reads 0x0101, since it gives the register map's revision. What changes
+for you is the clock, the port budgets and the clock insertion delay.
+
+.. list-table:: Clocks and port budgets, release 2.0
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - release 1.0 and 1.1
+   * - core_clk (clk)
+     - 1.000 ns
+     - 1.111 ns
+   * - axi_clk, divided by two, aligned
+     - 2.000 ns, waveform {0 1.0}
+     - 2.222 ns
+   * - embedding in, gradient in
+     - 400 ps
+     - 445 ps
+   * - packed out
+     - 450 ps
+     - 500 ps
+   * - gradient out
+     - 500 ps
+     - 555 ps
+   * - AXI4-Lite
+     - 990 ps
+     - 1,100 ps
+   * - scan_in, scan_out (idle in func)
+     - 300 ps
+     - 333 ps
+
+Each budget keeps its fraction of the period. Uncertainty stays at 33 ps for
+setup and 8 ps for hold, and shift mode keeps scan_clk at 10 ns with 3,000 ps
+on every port. The SDC is release2/dit_tile.func.sdc, installed as
+constraints/dit_tile.func.sdc in build/dit_tile_1g. The shift SDC and the
+boundary file are release 1.0's.
+
+The die balances its tree to the tile's insertion delay, so take 2.0's
+figures below for the faster bin. They are the mean clock arrival at the
+registers at SS from sign-off, and the port-register skew is the largest
+distance of a port register's clock from that mean.
+
+.. list-table:: Insertion delay at SS, func mode
+   :header-rows: 1
+
+   * - release
+     - core_clk
+     - axi_clk
+     - port-register skew
+   * - 1.0 (route-6)
+     - 428.9 ps
+     - 452.6 ps
+     - 30.3 ps
+   * - 2.0 (speed-2)
+     - 423.2 ps
+     - 426.5 ps
+     - 33.7 ps
+
+Both output streams behave at the port exactly as before. Inside, each ready
+port now loads five flops beside its pins, and the output data comes from a
+two-entry stage through a mux after its registers.
+
+For the static drop, each feature bank is taken at 6.7 mW and the gradient
+matrix at 5.6 mW at full activity at 1 GHz.
+
+Spare cells and revision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 carries 65 clusters of spare cells on a 24 x 21.6 um grid over
+the standard-cell area, for metal-only changes. Each cluster holds a TIELO
+that ties every spare input, a spare TIEHI, INVx1, INVx2, BUFx2, NAND2x1,
+NOR2x1, AOI21x1, AOI22x1, AO22x1 (with an inverter a 2:1 mux, since the kit
+has no MUX2 cell) and a non-scan DFFHQNx1 on the core clock with D tied low.
+Their names begin with ``spare_``, the outputs are open, and the combinational
+cells and tie cells are dont_touch. The spare flops stay outside the scan
+chains.
+
+VERSION's major and minor bits each come from a tie cell of their own,
+``u_regs.u_version_ties.u_major_bit<n>_tiehi`` or ``_tielo`` and the same for
+minor. A metal-only change sets a new revision by moving a bit's load to a
+tie cell of the other value, for example a spare TIEHI or TIELO nearby.

@@ -117,6 +117,7 @@ r2-classes:
 
 # Hand-off views, built and loaded back in the build folder against its own SDC
 R2_VIEWS_FLAGS = -C $(R2_BUILD) -f flow/views.mk BUILD=. DESIGN=$(DESIGN) SIGNOFF_DIR=$(CURDIR)/build/signoff/$(R2_DESIGN)
+export CHECK_VIEWS_ROOT := $(CURDIR)
 r2-views:
 	$(MAKE) --no-print-directory $(R2_VIEWS_FLAGS) views
 

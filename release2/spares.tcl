@@ -94,6 +94,7 @@ set clock_net [[$block findBTerm $core_clock_port] getNet]
 
 # Place a cluster at each grid point that has room
 lassign $spare_grid_um pitch_x pitch_y
+set kept {}
 set clusters 0
 set cells 0
 set flops 0
@@ -127,19 +128,40 @@ for {set y [expr {[$core yMin] + [dbu [expr {$pitch_y / 2}]]}]} {$y < [$core yMa
       if {[$master isSequential]} {
         incr flops
       } else {
-        $inst setDoNotTouch 1
+        lappend kept $inst
       }
       set box [$inst getBBox]
       lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       incr index
       incr cells
     }
-    $tie_net setDoNotTouch 1
+    lappend kept $tie_net
     puts [format "spares: %s at (%.3f, %.3f) um" $cluster [expr {double($x0 - $cluster_width) / $dbu}] [expr {double([[$row getBBox] yMin]) / $dbu}]]
     incr clusters
   }
 }
 puts "spares: $clusters clusters, $cells cells ($flops flops), [llength $masters] cells a cluster"
+
+# Connect the supplies, then keep the combinational spares and their tie nets
+# global_connect passes over a dont_touch cell, so the supplies are tied first.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+foreach object $kept {
+  $object setDoNotTouch 1
+}
+set unconnected 0
+foreach inst [$block getInsts] {
+  if {![string match ${spare_prefix}* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  error "spares: $unconnected supply pins of spare cells are on no net"
+}
 
 # Keep the VERSION tie cells, which a metal-only change rewires
 set version_ties 0

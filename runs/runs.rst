@@ -163,3 +163,30 @@ records of both configurations, which equal route-6's (dit_tile) and eco-4's (di
      - 0
      - 0 (47,046 stock markers)
      - 12,418 cells, 12,792 macros, core 42,646; 448 cells added, none moved
+   * - :doc:`gates-1`
+     - ca9747e and 15ddec9, on eco-5's build and a scratch copy of it
+     - the sign-off verdict gate and the release 1.0 comparison, each seen to fail on a bad input
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+   * - :doc:`speed-1`
+     - 3f05bf3 (release 2.0 at 1 GHz, with and without the timing patch)
+     - release 2.0 through the clock tree, path classes on the placement estimate
+     - +28.2 (placement estimate, after the tree)
+     - 0
+     - +7.7 (placement estimate)
+     - not routed
+     - not run
+     - 59,759 placed cells, 715 of them spares
+   * - :doc:`speed-2`
+     - 15ddec9 (several make commands on one build folder)
+     - release 2.0 routed, finished and signed off; SIGNOFF FAIL on grid and ir (spares' supply pins open) and record
+     - +30.5 (extracted)
+     - 0
+     - +7.6 (func, FF)
+     - 0
+     - 0 (46,672 stock markers)
+     - 12,508 cells, 12,792 macros, core 42,646

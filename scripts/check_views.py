@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import json
+import os
 import re
 import sys
 import tomllib
@@ -99,13 +100,16 @@ def compare(args):
     digest = hashlib.sha256(Path(args.odb).read_bytes()).hexdigest()
     # The database is the one that the report's configuration names under [files]: release 1.1's
     # report also lists its start, release 1.0's 6_final.odb, under [frozen]
+    # Release 2.0 checks its views from its own build folder, so CHECK_VIEWS_ROOT names the project's
+    # root, where the configuration and its paths start.
+    root = Path(os.environ.get("CHECK_VIEWS_ROOT", "."))
     try:
-        config = tomllib.loads(Path("signoff", f"{report['name']}.toml").read_text())
+        config = tomllib.loads((root / "signoff" / f"{report['name']}.toml").read_text())
         signed_odb = config["files"]["odb"]
     except (OSError, ValueError, KeyError) as error:
         print(f"check_views: FAIL cannot read the database of {args.report} from its configuration: {error}")
         return 1
-    if Path(signed_odb).resolve() != Path(args.odb).resolve() or inputs.get(signed_odb) != digest:
+    if (root / signed_odb).resolve() != Path(args.odb).resolve() or inputs.get(signed_odb) != digest:
         print(f"check_views: FAIL {args.report} was not made from {args.odb}")
         failures += 1
     else:
