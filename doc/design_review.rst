@@ -278,10 +278,10 @@ The plan of release 2.0, release 1.1's RTL built again for 1 GHz at the slow
 corner as a drop-in for the same die, was reviewed against release 1.0's flow,
 constraints and run records and the draft limits of dit_tile_1g. It found the
 five faults S1 to S5. The covering items are make targets, sign-off checks of
-the dit_tile_1g configuration and the run records speed-1, speed-2 and
-gates-1. Every figure below comes from speed-2, the first complete build of
-release 2.0 (several make commands on one build folder), unless another run
-is named. One ``make signoff`` of all three releases from a fresh clone has
+the dit_tile_1g configuration and the run records speed-1, speed-2,
+speed-3 and gates-1. Every figure below comes from speed-3, a complete build of release
+2.0 signed off with SIGNOFF PASS (several make commands on one build folder),
+unless another run is named. One ``make signoff`` of all three releases from a fresh clone has
 not been run yet.
 
 .. list-table::
@@ -305,7 +305,7 @@ not been run yet.
        1.0's as flow/settings_1_0.tcl) and 2.0's func SDC under the names that
        the scripts read. The stages run in that folder; the top cell stays
        dit_tile.
-     - sign-off sdc on dit_tile_1g at 1.0 and 2.0 ns (speed-2, and
+     - sign-off sdc on dit_tile_1g at 1.0 and 2.0 ns (speed-3, and
        ``--early`` on the placed database), ``make release-1-0-unchanged``
        with its failing case (gates-1); the comparison inside one
        ``make signoff`` of all three releases is still to run
@@ -318,9 +318,11 @@ not been run yet.
        are dont_touch; the spare flops are non-scan DFFHQNx1 on the core
        clock, left free, so the chain checks, which count SDFH flops, leave
        them out.
-     - clock tree stage of speed-1 and speed-2 (65 spare flops clocked),
-       ``make r2-checks`` (chain tracer, balance and floorplan), sign-off
-       equiv and frozen on dit_tile_1g
+     - clock tree stage of speed-1 to speed-3 (65 spare flops clocked),
+       ``make r2-checks`` (16 chains of 1,154 flops, 36 floorplan items),
+       sign-off equiv, rtl, gatesim, frozen and grid on dit_tile_1g, all
+       passed in speed-3 (grid failed in speed-2 until the spares' supplies
+       were tied)
    * - S3
      - The ready-port predictions mixed bases and took placement optimism,
        so a port judged safe at placement could miss after the tree.
@@ -328,9 +330,10 @@ not been run yet.
      - Both ready ports get a registered-ready stage from the start
        (dit_stream_out, release2/1_timing.patch): each port loads five flops
        at its pins. Classes are judged after the tree with propagated clocks.
-     - ``make r2-classes`` at placement and after the tree (speed-1), sign-off
-       slack (speed-2): pack_out_ready +239.4, +181.3 ps and grad_out_ready
-       +184.4, +114.7 ps at placement and after the tree
+     - ``make r2-classes`` at placement, after the tree (speed-1) and on the
+       final extraction (speed-3): pack_out_ready +239.4, +181.3 and
+       +201.6 ps, grad_out_ready +184.4, +114.7 and +133.5 ps; sign-off slack
+       passed at +30.5 ps
    * - S4
      - Release 1.0's engineering-change stage would be 2.0's only post-route
        repair, and its hold-buffer fallback never routed clean.
@@ -338,8 +341,11 @@ not been run yet.
      - 2.0's post-route repair is release 1.1's eco/repair.sh, copied
        unchanged. Global route repairs shift-mode hold of the 2,117 scan hops
        between clock leaves to 20 ps (release2/grt_scan.tcl).
-     - the repair stage of speed-2 and its trial with the hold target raised
-       to 25 ps, hold in both modes at FF, TT and SS at sign-off
+     - the repair stage of speed-2 and speed-3 (nothing to mend) and hold in
+       both modes at FF, TT and SS at sign-off (worst +7.6 ps). The
+       delay-cell route is not shown: trials with the hold target raised to
+       25 and 16 ps stopped with DRT-1231 on a scan-enable pin (speed-3), so
+       this part stays open
    * - S5
      - The locked pending list lets a released level read SIGNOFF OPEN, which
        exits 0, and make signoff counted it as passed.

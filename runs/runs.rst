@@ -5,7 +5,8 @@ Every run that decided something, in order. Slack is at the slow corner
 (SS, 0.63 V, 100 C) in the func mode. A figure that rests on the SRAMs'
 single typical view is an estimate. runs/signoff.csv is generated: the
 sign-off tool writes it with ``signoff run --record``; its content is eco-5's
-records of both configurations, which equal route-6's (dit_tile) and eco-4's (dit_tile_eco).
+records of dit_tile and dit_tile_eco, which equal route-6's and eco-4's, and
+speed-3's record of dit_tile_1g.
 
 .. list-table::
    :header-rows: 1
@@ -189,4 +190,13 @@ records of both configurations, which equal route-6's (dit_tile) and eco-4's (di
      - +7.6 (func, FF)
      - 0
      - 0 (46,672 stock markers)
+     - 12,508 cells, 12,792 macros, core 42,646
+   * - :doc:`speed-3`
+     - 48cbf7f (speed-2's folder rebuilt from the power grid)
+     - release 2.0 signed off on a development build (SIGNOFF PASS, 29 passed), own checks and views
+     - +30.5 (extracted)
+     - 0
+     - +7.6 (func, FF)
+     - 0
+     - 0 (46,670 stock markers)
      - 12,508 cells, 12,792 macros, core 42,646

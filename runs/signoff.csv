@@ -17,6 +17,24 @@ dit_tile,setup_slack_ns,0.024877
 dit_tile,synth_cells,53932
 dit_tile,timed_endpoints,78600
 dit_tile,wire_length_um,591612
+dit_tile_1g,backward_cycles_at_8_pe,16968
+dit_tile_1g,bench_backward_cycles,22624
+dit_tile_1g,bench_forward_cycles,12304
+dit_tile_1g,bench_pe_count,6
+dit_tile_1g,cell_area_um2,12507.8
+dit_tile_1g,core_area_um2,42646.3
+dit_tile_1g,die_area_um2,43561.9
+dit_tile_1g,excepted_endpoints,40
+dit_tile_1g,exceptions,9
+dit_tile_1g,forward_cycles_at_8_pe,9228
+dit_tile_1g,hold_slack_ns,0.007559
+dit_tile_1g,max_delays_ns,1
+dit_tile_1g,period_ns,1
+dit_tile_1g,power_mw,88.0501
+dit_tile_1g,setup_slack_ns,0.030502
+dit_tile_1g,synth_cells,55058
+dit_tile_1g,timed_endpoints,78876
+dit_tile_1g,wire_length_um,602452
 dit_tile_eco,backward_cycles_at_8_pe,16968
 dit_tile_eco,bench_backward_cycles,22624
 dit_tile_eco,bench_forward_cycles,12304

@@ -8,7 +8,8 @@ behind the dense vector. In the backward pass it takes the gradient of that
 packed vector and returns the gradient of every embedding. Four samples stay
 in eight 256x128 SRAM banks for the backward pass, and a 64x256 SRAM holds the
 symmetric gradient matrix. The tile is built flat on ASAP7 for 900 MHz at the
-slow corner (SS, 0.63 V, 100 C). It is one flat netlist with no partition
+slow corner (SS, 0.63 V, 100 C), and release 2.0 builds the same tile again
+for 1 GHz as the die's faster bin. It is one flat netlist with no partition
 inside, so every path is timed flat on the tile's own extraction and no flat
 timing across a hierarchy is needed at this level.
 
@@ -95,6 +96,72 @@ The release run, `signoff run signoff/dit_tile.toml --release` on route-6's
 build, reads SIGNOFF PASS with 29 checks passed, among them the comparison
 of its figures with runs/signoff.csv.
 
+**Release 2.0, the 1 GHz speed grade: signed off on a development build, not yet released.** It is a
+new implementation of release 1.1's RTL, function and register map (VERSION
+reads 0x0101) at 1.0 ns core and 2.0 ns AXI clocks, signed off as the level
+dit_tile_1g (signoff/dit_tile_1g.toml, with the specification's locked
+limits), and a drop-in for the same die: the outline, top cell (dit_tile),
+ports, pin shapes and order and macros are release 1.0's, which sign-off's
+frozen check holds against release 1.0's final database. It is built in
+build/dit_tile_1g from copies of release 1.0's stage scripts and release
+1.1's repair scripts, unchanged, with 2.0's settings and SDC installed under
+the names that they read (release2/). The RTL is rtl/ with release 1.1's
+patch and 2.0's timing patch (release2/1_timing.patch), which gives both ready
+ports a registered-ready stage and VERSION's 16 bits their own tie cells; the
+bench is release 1.1's, locked, at the new periods, and reads 12,304 forward
+and 22,624 backward cycles per sample at 6 PEs as before. The tile carries 65
+clusters of spare cells for metal-only changes. In speed-2, the first
+complete build (commit 15ddec9, several make commands on one folder), the
+routed tile met every timing check at 1 GHz with no post-route repair (setup
++30.5 ps at func SS, hold +7.6 ps at func FF), and sign-off passed 27 checks
+and failed grid and ir, because the spare cells' supply pins were left open,
+and record. speed-3 rebuilt it from the power grid with the spares'
+supplies tied (commit 48cbf7f), and `signoff run signoff/dit_tile_1g.toml
+--record` reads SIGNOFF PASS with 29 checks passed; the own checks passed.
+runs/signoff.csv's dit_tile_1g rows come from that run. One `make signoff`
+of all three releases from a fresh clone, with build/ empty, and `--release`
+of dit_tile_1g have not been run, so release 2.0 is not released yet.
+
+The timing change in the RTL: at 1 GHz, each ready input port would have fed
+the enables of its 257 output data registers and the stall and sample-done
+terms of the counters, and after the clock tree grad_out_ready read +20.3 ps
+and pack_out_ready +27.8 ps on the placement estimate without the change
+(speed-1), with release 1.0 losing 8 ps more from there to sign-off. The pins
+cannot move, so each output port's skid buffer becomes a two-entry output
+stage (dit_stream_out): the ready port loads only its occupancy, read pointer
+and two event flops at the pins, the data registers are written from a
+registered write pointer, and the port takes the entry at the read pointer
+through a mux after the flops. The event flops feed the counters on the same
+edge as release 1.1's event register did, so every count and every cycle per
+sample is unchanged. With it both ports keep over 100 ps after the tree.
+
+![release 2.0 tile](runs/speed-3.png)
+
+Release 2.0's figures, from speed-3 (commit 48cbf7f, the build folder of
+speed-2 rebuilt from its power grid with the spares' supplies tied):
+
+| target | limit | measured, release 2.0 | run |
+|---|---|---|---|
+| setup in every mode and corner | 1.000 ns at SS, no negative slack | +30.5 ps worst (func SS, a 32-bit counter's carry, counter_values[96] to [127]; next emb_in_valid into its skid buffer, +33.9 ps); func TT +162.4 ps, FF +211.6 ps; shift SS +3.52 ns | speed-3 |
+| hold in every mode and corner | no negative slack | func +7.6 ps at FF (scan_in[7] into a scan input), +11.1 ps at TT, +18.1 ps at SS; shift +7.9, +11.2 and +19.5 ps | speed-3 |
+| ready ports (design review, finding S3) | no negative slack | pack_out_ready +239.4 ps placed, +181.3 ps after the tree, +201.6 ps on the final extraction; grad_out_ready +184.4, +114.7, +133.5 ps (make r2-classes) | speed-1, speed-3 |
+| port budgets | 400, 450, 500 ps (core), 990 ps (AXI) | met; worst port path emb_in_valid into the embedding skid buffer, +33.9 ps | speed-3 |
+| forward, backward sample, back to back | 9,600 and 18,000 cycles at 8 PEs | 12,304 and 22,624 at 6 PEs (9,228 and 16,968 at 8), as release 1.1 | speed-3 sign-off bench |
+| SLVT share | 28% of logic cells (plan: 10%) | 0.05% (32 of 66,938 logic cells) | speed-3, make r2-checks |
+| leakage at SS | reported against release 1.1 | 2.319 mW against 2.309 mW (+0.4%), release2/leakage.tcl on speed-2's and eco-5's final databases | speed-2 |
+| clock-pin slew | 60 ps at TT | 38.2 ps | speed-3 |
+| port skew | 50 ps (5% of the period) | 33.7 ps | speed-3 |
+| insertion delay at SS | given to the die | core_clk 423.2 ps, axi_clk 426.5 ps (428.9 and 452.6 ps in 1.0) (integration notes) | speed-3 |
+| IR drop | 3% per rail, SRAMs at 6.7 and 5.6 mW | 1.36% worst (9.5 mV) at 88.05 mW on the workload (estimate) | speed-3 |
+| outline, pins, pin order, ports | release 1.0's | equal to release 1.0's final database (sign-off frozen) | speed-3 |
+| placed cells, utilization | | 66,938 cells, 59.79% | speed-3 |
+| spare cells | about 1% of logic cells, clustered on a grid | 65 clusters: 585 spare logic cells (1.0% of the 59,759 cells at placement), 65 of them flops, and 130 tie cells | speed-3 |
+| scan | 16 balanced chains, flushed | 16 chains of 1,154 flops, all flushed | speed-3, make r2-checks |
+| routing, DRC, LVS | clean | 0 overflow, 0 router violations, DRC and LVS passed | speed-3 |
+| equivalence, gate-level simulation | final netlist equal to RTL with the spares present | equiv, rtl and gatesim passed | speed-3 |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.56% lines, 99.35% branches; 100% and 80%, the survivors of release 1.1, none in new RTL | speed-3 |
+| hand-off views | timing agrees with sign-off within 1 ps | every view loaded; every setup and hold figure equal to sign-off's to 0.1 ps in both modes at SS, TT and FF, and every damaged input rejected | speed-3 build, check-views |
+
 ## What is closed and what is open
 
 Closed, each in route-6 unless named:
@@ -147,8 +214,37 @@ Closed, each in route-6 unless named:
   rebuilds release 1.0 and the ECO and signs off both (SIGNOFF PASS for
   dit_tile and dit_tile_eco, own checks and check-views of both passed), in
   3 h 1 min (runs/eco-5). Its databases are byte for byte eco-4's.
+- Release 2.0 (runs/speed-1 to speed-3): the build folder from copies of
+  release 1.0's stage scripts with 2.0's settings and SDC (review finding
+  S1), the spare cells with open outputs and free flops (S2), the
+  registered-ready stages judged after the clock tree (S3), release 1.1's
+  post-route repair, which found nothing to mend, and the scan-hop hold at
+  global route (S4), and the verdict gate of `make signoff` (S5, gates-1).
+  On the locked bench at 1.0 and 2.0 ns every run passes with release 1.1's
+  cycle counts; coverage is 99.56% of lines and 99.35% of branches, and the
+  mutant draw catches 30 of 30 and 16 of 20 in control logic, with no
+  survivor in the RTL that 2.0 adds or changes.
+- `make release-1-0-unchanged` and `make signoff-verdict`, each seen to fail
+  on a bad input (gates-1).
 
 Open and known weaknesses:
+- Release 2.0 is not released: one `make signoff` of all three releases from
+  a fresh clone, with build/ empty, and `signoff run
+  signoff/dit_tile_1g.toml --release` on that build are still to run, and so
+  is `make release-1-0-unchanged` inside such a build. Its figures come from
+  speed-3, whose build took several make commands on one folder.
+- Release 2.0's post-route repair found nothing to mend, so its delay-cell
+  route did not run in the flow, and no route log of it exists (review
+  finding S4 is shown for the repair, not for its route). Two trials in a
+  scratch copy raised the hold target to exercise it: at 25 ps (2,049 delay
+  cells) and at 16 ps (916) the route stopped with DRT-1231 on
+  u_operand_steer.g_lane[1].g_used.g_buffer[0].chunk[81]_reg/SE, a scan-enable
+  pin without an access point, as release 1.1's route did before it joined
+  the release route's breaks (speed-3). If 2.0 ever needs delay cells, that
+  route must first destroy and reroute the nets around such a pin.
+- Release 2.0's tightest paths are a 32-bit counter's carry (+30.5 ps) and
+  emb_in_valid into its skid buffer's 258 data enables (+33.9 ps), and its
+  worst hold is +7.6 ps at FF on scan_in[7]'s first flop.
 - Release 1.1 does not hold every untouched net exactly (review finding E5),
   listed in signoff/pending as eco_held_nets. `make eco-route-changes` finds
   87 nets that no route list names with other metal after the ECO (eco-5):
@@ -199,7 +295,8 @@ self-test, checks the generated cases against the model, runs
 `signoff run signoff/dit_tile.toml --only lock,design,bench,coverage,mutants`,
 builds release 1.1's patched copy and runs
 `signoff run signoff/dit_tile_eco.toml --only lock,design,bench` on it,
-takes the flow through placement with the floorplan and constraint checks,
+does the same for release 2.0's build folder with
+`signoff run signoff/dit_tile_1g.toml --only lock,design,bench`, takes the flow through placement with the floorplan and constraint checks,
 and runs `signoff run --early` on the placed database.
 
 | command | what it does |
@@ -211,7 +308,7 @@ and runs `signoff run --early` on the placed database.
 | `make gds` | the whole flow: clock tree, shift-mode repair, global and detailed route, ECO stage, fill and GDS |
 | `make views` | the hand-off views into build/dit_tile/views/: GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, plain SDC per mode and corner |
 | `make own-checks` | the project's own checks, each with its failing case (below) |
-| `make signoff` | `make gds`, `make views`, the own checks, `signoff run signoff/dit_tile.toml --record`, `make check-views`, then `make eco-signoff` for release 1.1; it fails unless both sign-off runs end in SIGNOFF PASS (`make signoff-verdict`, log in build/signoff/NAME.verdict.log) |
+| `make signoff` | starts `make r2-signoff` for release 2.0 in the background (log in build/release2.log), then `make gds`, `make views`, the own checks, `signoff run signoff/dit_tile.toml --record`, `make release-1-0-unchanged`, `make check-views` and `make eco-signoff` for release 1.1; it fails unless releases 1.0 and 1.1 read SIGNOFF PASS and release 2.0 PASS or OPEN (`make signoff-verdict`, log in build/signoff/NAME.verdict.log) |
 | `make release-1-0-unchanged` | after a build, compares release 1.0's 1_synth.v, 6_final.v, 6_final.def and 6_final.gds (dates zeroed, scripts/compare_gds.py) with route-6's digests in runs/route-6.sha256 (design review, finding S1); `make release-1-0-unchanged-fails` shows it failing |
 | `make eco-cones` | release 1.1: the patched copy in build/eco, its synthesis, and the registers that changed against release 1.0 |
 | `make eco-patch` | release 1.1: the patch on release 1.0's final database, placed, clocked and stitched |
@@ -221,6 +318,11 @@ and runs `signoff run --early` on the placed database.
 | `make eco-route-changes` | release 1.1: a report of the nets whose wiring the ECO changed without a route list naming them, by kind (not part of `make signoff`) |
 | `make eco-keepout-trial` | release 1.1: the patch placed clear of the release route's M2 and vias, and clear of its vias alone, set beside the flow's patch (a trial, not part of `make signoff`) |
 | `make ci-flow` | `make place` plus the floorplan, constraint and withdrawn-macro checks |
+| `make r2-gds` | release 2.0: the build folder build/dit_tile_1g (release2/copy.sh), then every stage to the GDS, with the spare cells at the power grid, the scan-hop hold at global route and release 1.1's repair after routing |
+| `make r2-signoff` | release 2.0: views, `make r2-checks`, `signoff run signoff/dit_tile_1g.toml --record`, which must read SIGNOFF PASS or OPEN, and `make check-views` in the build folder |
+| `make r2-checks` | release 2.0's own checks: scan shift simulation, chain tracer and floorplan, clock gating, Vt mix against 10% and the four-state run |
+| `make r2-classes` | release 2.0: worst setup path by class at SS on a stage's database (R2_STAGE=5_place, 6_1_cts or 6_final) |
+| `make r2-leakage` | leakage at SS of release 2.0 against release 1.1 |
 
 One `make signoff` from a fresh clone rebuilds every result from the
 committed files. It took 1 hour 50 minutes on 15 cores in route-6.
@@ -252,6 +354,7 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
 | constraints/ | SDC for the func and shift modes |
 | flow/ | one Tcl script per flow stage, the hand-off views, and the settings by stage |
 | scripts/ | CI steps, the bench runner and the project's own checks |
-| signoff/ | the sign-off configurations of release 1.0 (dit_tile) and release 1.1 (dit_tile_eco), and the specification's locked limits |
+| signoff/ | the sign-off configurations of release 1.0 (dit_tile), release 1.1 (dit_tile_eco) and release 2.0 (dit_tile_1g), and the specification's locked limits |
 | eco/ | release 1.1: the RTL and test patches, the patch terms and the ECO scripts |
+| release2/ | release 2.0: the timing patch, settings, func SDC, the build folder's copy script, the spare-cell and scan-hop hold stages, and the make rules |
 | runs/ | the run table and a record of each run that decided something |
