@@ -131,7 +131,11 @@ collinear segments become one, with the same area on every layer. One more
 joined break kept its net's area but for 6 nm of wire end past the join, on
 g_slot[2].u_pair.g_banks.u_bank_5.read_data[64] (M4, x 170.436 to 170.442
 um); the report counts it under "other". Sign-off's nets_rerouted reads 673,
-one fewer than the report's 674; which net it leaves out was not found.
+one fewer than the report's 674. The net it leaves out was found later, on
+this run's two final DEFs: it is read_data[64] above, whose centre lines and
+vias are release 1.0's, since the 6 nm is only the default end extension of
+the M4 segment that the join replaced. Compared by centre lines, vias and
+patches, the two DEFs differ in exactly 673 nets.
 
 For the 78 nets under "over new cell", a wire that the route removed lies over
 a new cell on M2 to M4, where that cell's pin access and its nets' first
