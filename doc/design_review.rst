@@ -340,12 +340,16 @@ not been run yet.
      - high
      - 2.0's post-route repair is release 1.1's eco/repair.sh, copied
        unchanged. Global route repairs shift-mode hold of the 2,117 scan hops
-       between clock leaves to 20 ps (release2/grt_scan.tcl).
-     - the repair stage of speed-2 and speed-3 (nothing to mend) and hold in
-       both modes at FF, TT and SS at sign-off (worst +7.6 ps). The
-       delay-cell route is not shown: trials with the hold target raised to
-       25 and 16 ps stopped with DRT-1231 on a scan-enable pin (speed-3), so
-       this part stays open
+       between clock leaves to 20 ps (release2/grt_scan.tcl). The delay
+       cells are routed by release 1.1's route, run by 2.0's
+       release2/route.tcl, which clears the wires of a net whose pin had no
+       access point (DRT-1231) and runs the route again.
+     - the repair stage of speed-2 to speed-4 (nothing to mend) and hold in
+       both modes at FF, TT and SS at sign-off (worst +7.6 ps);
+       ``make r2-repair-trial`` (speed-5): with the hold target raised to
+       16 ps, 1,916 delay cells routed with 0 violations in the second
+       attempt, after the first stopped with DRT-1231 on a scan-enable pin,
+       and every mode and corner met timing on the routed extraction
    * - S5
      - The locked pending list lets a released level read SIGNOFF OPEN, which
        exits 0, and make signoff counted it as passed.

@@ -26,11 +26,13 @@ if find "$copy/rtl" "$copy/tb" "$copy/model" -name '*.rej' -o -name '*.orig' | g
 fi
 
 # Stage scripts and view rules of release 1.0, its view checks, and release 1.1's repair scripts,
-# copied unchanged
+# copied unchanged; release 1.1's route of the repair is run by 2.0's, which stands in its place
 mkdir -p "$copy/flow" "$copy/eco" "$copy/constraints"
 cp flow/*.tcl flow/*.py flow/*.mk "$copy/flow/"
 cp -r scripts "$copy/"
-cp eco/repair.sh eco/repair.tcl eco/route.tcl "$copy/eco/"
+cp eco/repair.sh eco/repair.tcl "$copy/eco/"
+cp eco/route.tcl "$copy/eco/route_1_1.tcl"
+cp release2/route.tcl "$copy/eco/route.tcl"
 cp constraints/dit_tile.shift.sdc constraints/dit_tile.boundary.sdc "$copy/constraints/"
 
 # 2.0's settings and func SDC under the names that the scripts read

@@ -4,7 +4,7 @@ R2_DESIGN := dit_tile_1g
 R2_BUILD  := build/$(R2_DESIGN)
 R2_COPY_INPUTS := release2/copy.sh $(wildcard release2/*.patch) release2/settings.tcl release2/dit_tile.func.sdc \
   $(ECO_PATCHES) $(DESIGN_JSON) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv model/*.py) \
-  $(wildcard flow/*.tcl flow/*.py flow/*.mk scripts/*) eco/repair.sh eco/repair.tcl eco/route.tcl \
+  $(wildcard flow/*.tcl flow/*.py flow/*.mk scripts/*) eco/repair.sh eco/repair.tcl eco/route.tcl release2/route.tcl \
   constraints/dit_tile.shift.sdc constraints/dit_tile.boundary.sdc
 R2_COMMON = settings:$(R2_BUILD)/flow/settings.tcl settings:$(R2_BUILD)/flow/settings_1_0.tcl $(R2_BUILD)/flow/tech.tcl
 R2_SDC_FUNC = $(R2_BUILD)/constraints/dit_tile.func.sdc $(R2_BUILD)/constraints/dit_tile.boundary.sdc
@@ -64,7 +64,7 @@ r2-route: r2-cts
 
 # Post-route repair by release 1.1's method, which writes 6_5_eco_shift.odb for finishing
 r2-repair: r2-route
-	$(call run_r2_stage,7_6_repair,$(R2_BUILD)/6_5_eco_shift.odb,$(R2_BUILD)/6_4_route.odb $(R2_BUILD)/eco/repair.sh $(R2_BUILD)/eco/repair.tcl $(R2_BUILD)/eco/route.tcl $(R2_BUILD)/flow/extract.tcl $(R2_COMMON) $(R2_SDC_FUNC) $(R2_SDC_SHIFT),\
+	$(call run_r2_stage,7_6_repair,$(R2_BUILD)/6_5_eco_shift.odb,$(R2_BUILD)/6_4_route.odb $(R2_BUILD)/eco/repair.sh $(R2_BUILD)/eco/repair.tcl $(R2_BUILD)/eco/route.tcl $(R2_BUILD)/eco/route_1_1.tcl $(R2_BUILD)/flow/extract.tcl $(R2_COMMON) $(R2_SDC_FUNC) $(R2_SDC_SHIFT),\
 	  OPENROAD="$(R2_OPENROAD)" bash eco/repair.sh .)
 
 r2-finish: r2-repair
@@ -73,6 +73,31 @@ r2-finish: r2-repair
 r2-gds: r2-finish
 	$(call run_r2_stage,6_6_gds,$(R2_BUILD)/6_final.gds,$(R2_BUILD)/6_final.def $(R2_BUILD)/flow/gds.py,$(PYTHON_EXE) flow/gds.py --def 6_final.def --top $(DESIGN) \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty 'fakeram.*' --out 6_final.gds)
+
+# A trial of the post-route repair with delay cells to route (design review, finding S4), not part
+# of make signoff: the flow's repair needs none, so eco/repair.sh runs on a scratch copy of the routed
+# build folder with release 1.0's eco_hold_margin raised to R2_TRIAL_HOLD ps, and times the routed
+# result in every mode and corner as the stage does
+R2_TRIAL := build/dit_tile_1g_repair_trial
+R2_TRIAL_HOLD ?= 16
+.PHONY: r2-repair-trial
+r2-repair-trial: r2-route
+	@rm -rf $(R2_TRIAL)
+	@mkdir -p $(R2_TRIAL)
+	@cp -r $(R2_BUILD)/flow $(R2_BUILD)/eco $(R2_BUILD)/constraints $(R2_BUILD)/6_4_route.odb $(R2_TRIAL)/
+	@sed -i 's/^set eco_hold_margin .*/set eco_hold_margin $(R2_TRIAL_HOLD)/' $(R2_TRIAL)/flow/settings_1_0.tcl
+	@grep -qx 'set eco_hold_margin $(R2_TRIAL_HOLD)' $(R2_TRIAL)/flow/settings_1_0.tcl || \
+	  { echo "r2-repair-trial: FAILED, no eco_hold_margin to raise"; exit 1; }
+	@echo "r2-repair-trial: hold target $(R2_TRIAL_HOLD) ps, log in $(R2_TRIAL)/repair.log"
+	@(cd $(R2_TRIAL) && OPENROAD="$(R2_OPENROAD)" bash eco/repair.sh . > repair.log 2>&1) || \
+	  { tail -n 20 $(R2_TRIAL)/repair.log; echo "r2-repair-trial: FAILED"; exit 1; }
+	@grep -E "^eco_repair: .*(delay cells|timing after|, setup )|^eco_route|^\[ERROR" $(R2_TRIAL)/repair.log
+	@PICTURE_DB=$(R2_TRIAL)/6_5_eco_shift.odb PICTURE_SHAPES=$(R2_TRIAL)/picture.shapes $(OPENROAD) scripts/layout_picture.tcl > $(R2_TRIAL)/picture.log 2>&1 && \
+	  PICTURE_DB=$(R2_TRIAL)/6_5_eco_shift.odb PICTURE_SHAPES=$(R2_TRIAL)/picture.shapes $(OPENROAD) release2/trial_marks.tcl >> $(R2_TRIAL)/picture.log 2>&1 && \
+	  $(PYTHON_EXE) scripts/layout_picture.py $(R2_TRIAL)/picture.shapes $(R2_TRIAL)/picture.png >> $(R2_TRIAL)/picture.log 2>&1 || \
+	  { tail -n 5 $(R2_TRIAL)/picture.log; echo "r2-repair-trial: FAILED, no picture"; exit 1; }
+	@grep -E "^(trial_marks|layout_picture):" $(R2_TRIAL)/picture.log
+	@echo "r2-repair-trial: passed"
 
 # --------------------------------------------------------------------------
 # Own checks of release 2.0

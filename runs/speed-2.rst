@@ -43,9 +43,11 @@ mode and corner a session, found nothing under its targets (5 ps setup, 3 ps
 hold), swapped no cell and added no delay cell, so it routed nothing. To run
 its delay-cell route on 2.0's layout all the same, a trial in a scratch copy
 raised the hold target to 25 ps (in that copy's settings alone). It swapped
-14 cells to RVT at 12 ps and, at 25 ps, placed 2,049 delay cells, whose
-4,098 nets eco/route.tcl routed among the existing wires. The trial is not
-part of the flow; its route result is given in speed-3.
+14 cells to RVT at 12 ps and, at 25 ps, placed 3,092 delay cells, whose
+6,184 nets eco/route.tcl routed among the existing wires. The trial is not
+part of the flow; its route result is given in speed-3. (The first form of
+this record gave 2,049 cells and 4,098 nets, a count that left sessions out,
+corrected from the trial's log for speed-5.)
 
 Sign-off
 --------

@@ -116,8 +116,12 @@ Trials of the repair's delay-cell route
 The flow's repair had nothing to route, so release 1.1's delay-cell route was
 tried on speed-2's routed database in a scratch copy with the hold target
 raised (that copy's settings alone). At 12 ps, 14 swaps to RVT sufficed and
-nothing was routed. At 25 ps the repair placed 2,049 delay cells, and at
-16 ps 916 (all on shift-mode hold at FF). Both routes stopped the same way:
+nothing was routed. At 25 ps the repair placed 3,092 delay cells (1,043 in
+func mode at FF, 1,000 at TT, 1,000 in shift mode at FF and 49 at TT), and at
+16 ps 1,916 (1,000 in func mode and 916 in shift mode, both at FF). A session
+takes at most 1,000 endpoints. The first form of this record gave 2,049 and
+916, counts that left sessions out; the trial logs were read again for
+speed-5. Both routes stopped the same way:
 
 ::
 

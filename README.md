@@ -218,8 +218,11 @@ Closed, each in route-6 unless named:
   release 1.0's stage scripts with 2.0's settings and SDC (review finding
   S1), the spare cells with open outputs and free flops (S2), the
   registered-ready stages judged after the clock tree (S3), release 1.1's
-  post-route repair, which found nothing to mend, and the scan-hop hold at
-  global route (S4), and the verdict gate of `make signoff` (S5, gates-1).
+  post-route repair, which found nothing to mend, the scan-hop hold at
+  global route, and the repair's delay-cell route, which clears a net whose
+  pin had no access point and routes again: 1,916 delay cells with 0
+  violations in a trial with the hold target raised to 16 ps (S4, speed-5),
+  and the verdict gate of `make signoff` (S5, gates-1).
   On the locked bench at 1.0 and 2.0 ns every run passes with release 1.1's
   cycle counts; coverage is 99.56% of lines and 99.35% of branches, and the
   mutant draw catches 30 of 30 and 16 of 20 in control logic, with no
@@ -233,15 +236,12 @@ Open and known weaknesses:
   signoff/dit_tile_1g.toml --release` on that build are still to run, and so
   is `make release-1-0-unchanged` inside such a build. Its figures come from
   speed-3, whose build took several make commands on one folder.
-- Release 2.0's post-route repair found nothing to mend, so its delay-cell
-  route did not run in the flow, and no route log of it exists (review
-  finding S4 is shown for the repair, not for its route). Two trials in a
-  scratch copy raised the hold target to exercise it: at 25 ps (2,049 delay
-  cells) and at 16 ps (916) the route stopped with DRT-1231 on
-  u_operand_steer.g_lane[1].g_used.g_buffer[0].chunk[81]_reg/SE, a scan-enable
-  pin without an access point, as release 1.1's route did before it joined
-  the release route's breaks (speed-3). If 2.0 ever needs delay cells, that
-  route must first destroy and reroute the nets around such a pin.
+- Release 2.0's post-route repair finds nothing to mend in the flow, so its
+  delay-cell route runs only in `make r2-repair-trial` (speed-5), a scratch
+  copy with the hold target raised to 16 ps, and that trial database was not
+  finished or signed off. The first run of the trial was ended by the
+  machine's out-of-memory killer beside the release build; its route and
+  final timing were run again in the same folder by the same commands.
 - Release 2.0's tightest paths are a 32-bit counter's carry (+30.5 ps) and
   emb_in_valid into its skid buffer's 258 data enables (+33.9 ps), and its
   worst hold is +7.6 ps at FF on scan_in[7]'s first flop.
@@ -318,11 +318,12 @@ and runs `signoff run --early` on the placed database.
 | `make eco-route-changes` | release 1.1: a report of the nets whose wiring the ECO changed without a route list naming them, by kind (not part of `make signoff`) |
 | `make eco-keepout-trial` | release 1.1: the patch placed clear of the release route's M2 and vias, and clear of its vias alone, set beside the flow's patch (a trial, not part of `make signoff`) |
 | `make ci-flow` | `make place` plus the floorplan, constraint and withdrawn-macro checks |
-| `make r2-gds` | release 2.0: the build folder build/dit_tile_1g (release2/copy.sh), then every stage to the GDS, with the spare cells at the power grid, the scan-hop hold at global route and release 1.1's repair after routing |
+| `make r2-gds` | release 2.0: the build folder build/dit_tile_1g (release2/copy.sh), then every stage to the GDS, with the spare cells at the power grid, the scan-hop hold at global route and release 1.1's repair after routing, whose delay cells release2/route.tcl routes |
 | `make r2-signoff` | release 2.0: views, `make r2-checks`, `signoff run signoff/dit_tile_1g.toml --record`, which must read SIGNOFF PASS or OPEN, and `make check-views` in the build folder |
 | `make r2-checks` | release 2.0's own checks: scan shift simulation, chain tracer and floorplan, clock gating, Vt mix against 10% and the four-state run |
 | `make r2-classes` | release 2.0: worst setup path by class at SS on a stage's database (R2_STAGE=5_place, 6_1_cts or 6_final) |
 | `make r2-leakage` | leakage at SS of release 2.0 against release 1.1 |
+| `make r2-repair-trial` | release 2.0: the post-route repair on a scratch copy of the routed build folder with the hold target raised to 16 ps, so that its delay cells are routed and timed, with a picture (a trial, not part of `make signoff`) |
 
 One `make signoff` from a fresh clone rebuilds every result from the
 committed files. It took 1 hour 50 minutes on 15 cores in route-6.
