@@ -278,11 +278,10 @@ The plan of release 2.0, release 1.1's RTL built again for 1 GHz at the slow
 corner as a drop-in for the same die, was reviewed against release 1.0's flow,
 constraints and run records and the draft limits of dit_tile_1g. It found the
 five faults S1 to S5. The covering items are make targets, sign-off checks of
-the dit_tile_1g configuration and the run records speed-1, speed-2,
-speed-3 and gates-1. Every figure below comes from speed-3, a complete build of release
-2.0 signed off with SIGNOFF PASS (several make commands on one build folder),
-unless another run is named. One ``make signoff`` of all three releases from a fresh clone has
-not been run yet.
+the dit_tile_1g configuration and the run records speed-1 to speed-5 and
+gates-1. Every figure below comes from speed-4, one ``make signoff`` of all
+three releases from a fresh clone, whose release 2.0 databases are byte for
+byte those of speed-3, unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -305,10 +304,11 @@ not been run yet.
        1.0's as flow/settings_1_0.tcl) and 2.0's func SDC under the names that
        the scripts read. The stages run in that folder; the top cell stays
        dit_tile.
-     - sign-off sdc on dit_tile_1g at 1.0 and 2.0 ns (speed-3, and
-       ``--early`` on the placed database), ``make release-1-0-unchanged``
-       with its failing case (gates-1); the comparison inside one
-       ``make signoff`` of all three releases is still to run
+     - sign-off sdc on dit_tile_1g at 1.0 and 2.0 ns (speed-3, speed-4,
+       and ``--early`` on the placed database), ``make
+       release-1-0-unchanged`` with its failing cases (gates-1), and inside
+       speed-4's ``make signoff``, where release 1.0 came out equal to
+       route-6's netlists, DEF and GDS
    * - S2
      - A dont_touch spare flop stops the tree builder (ODB-0370), and a spare
        scan flop fails the chain coverage.
@@ -330,8 +330,8 @@ not been run yet.
      - Both ready ports get a registered-ready stage from the start
        (dit_stream_out, release2/1_timing.patch): each port loads five flops
        at its pins. Classes are judged after the tree with propagated clocks.
-     - ``make r2-classes`` at placement, after the tree (speed-1) and on the
-       final extraction (speed-3): pack_out_ready +239.4, +181.3 and
+     - ``make r2-classes`` at placement, after the tree and on the
+       final extraction (speed-1 and speed-3, again in speed-4): pack_out_ready +239.4, +181.3 and
        +201.6 ps, grad_out_ready +184.4, +114.7 and +133.5 ps; sign-off slack
        passed at +30.5 ps
    * - S4
@@ -356,4 +356,5 @@ not been run yet.
      - medium
      - make signoff passes dit_tile and dit_tile_eco only on SIGNOFF PASS
        (``make signoff-verdict``); release 2.0 may read OPEN.
-     - the gate on a copy whose dit_tile read OPEN (gates-1)
+     - the gate on a copy whose dit_tile read OPEN (gates-1), and
+       speed-4's ``make signoff``, whose gate read SIGNOFF PASS for both

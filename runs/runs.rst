@@ -4,9 +4,10 @@ Runs
 Every run that decided something, in order. Slack is at the slow corner
 (SS, 0.63 V, 100 C) in the func mode. A figure that rests on the SRAMs'
 single typical view is an estimate. runs/signoff.csv is generated: the
-sign-off tool writes it with ``signoff run --record``; its content is eco-5's
-records of dit_tile and dit_tile_eco, which equal route-6's and eco-4's, and
-speed-3's record of dit_tile_1g.
+sign-off tool writes it with ``signoff run --record``; its content is
+speed-4's records of dit_tile, dit_tile_eco and dit_tile_1g, from one ``make
+signoff`` of all three releases, which equal route-6's, eco-5's and
+speed-3's.
 
 .. list-table::
    :header-rows: 1
@@ -200,3 +201,21 @@ speed-3's record of dit_tile_1g.
      - 0
      - 0 (46,670 stock markers)
      - 12,508 cells, 12,792 macros, core 42,646
+   * - :doc:`speed-4`
+     - b965be6 (fresh clone, one make signoff)
+     - releases 1.0, 1.1 and 2.0 built and signed off together (SIGNOFF PASS for all three), ``--release`` of each
+     - +30.5 (extracted)
+     - 0
+     - +7.6 (func, FF)
+     - 0
+     - 0 (46,670 stock markers)
+     - 12,508 cells, 12,792 macros, core 42,646
+   * - :doc:`speed-5`
+     - a64d3e3 (speed-3's routed database, hold target 16 ps)
+     - post-route repair trial: 1,916 delay cells routed, every mode and corner timed
+     - +30.5 (extracted)
+     - 0
+     - +14.9 (func, FF)
+     - not read
+     - 0 router violations
+     - not finished

@@ -22,7 +22,7 @@ it is routed with the delay cells' nets. A pin named twice, a stop of another
 kind or a fourth stop fails the stage. The clearing session was seen to
 fail on a pin name that is not in the database.
 
-The trial is ``make r2-repair-trial`` (commit of this record), not part of
+The trial is ``make r2-repair-trial`` (commit a64d3e3), not part of
 ``make signoff``: a scratch copy of speed-3's routed build folder
 (build/dit_tile_1g_repair_trial, 6_4_route.odb equal to speed-4's) with
 release 1.0's eco_hold_margin raised from 3 to 16 ps in that copy alone, and

@@ -96,7 +96,7 @@ The release run, `signoff run signoff/dit_tile.toml --release` on route-6's
 build, reads SIGNOFF PASS with 29 checks passed, among them the comparison
 of its figures with runs/signoff.csv.
 
-**Release 2.0, the 1 GHz speed grade: signed off on a development build, not yet released.** It is a
+**Release 2.0, the 1 GHz speed grade. The tile is signed off.** It is a
 new implementation of release 1.1's RTL, function and register map (VERSION
 reads 0x0101) at 1.0 ns core and 2.0 ns AXI clocks, signed off as the level
 dit_tile_1g (signoff/dit_tile_1g.toml, with the specification's locked
@@ -110,17 +110,24 @@ patch and 2.0's timing patch (release2/1_timing.patch), which gives both ready
 ports a registered-ready stage and VERSION's 16 bits their own tie cells; the
 bench is release 1.1's, locked, at the new periods, and reads 12,304 forward
 and 22,624 backward cycles per sample at 6 PEs as before. The tile carries 65
-clusters of spare cells for metal-only changes. In speed-2, the first
-complete build (commit 15ddec9, several make commands on one folder), the
-routed tile met every timing check at 1 GHz with no post-route repair (setup
-+30.5 ps at func SS, hold +7.6 ps at func FF), and sign-off passed 27 checks
-and failed grid and ir, because the spare cells' supply pins were left open,
-and record. speed-3 rebuilt it from the power grid with the spares'
-supplies tied (commit 48cbf7f), and `signoff run signoff/dit_tile_1g.toml
---record` reads SIGNOFF PASS with 29 checks passed; the own checks passed.
-runs/signoff.csv's dit_tile_1g rows come from that run. One `make signoff`
-of all three releases from a fresh clone, with build/ empty, and `--release`
-of dit_tile_1g have not been run, so release 2.0 is not released yet.
+clusters of spare cells for metal-only changes. One `make signoff` from a
+fresh clone of commit b965be6, with build/ empty, built and signed off all
+three releases in run speed-4, in 3 h 12 min: `signoff run` with `--record`
+reads SIGNOFF PASS for dit_tile (28 checks passed), dit_tile_eco (29) and
+dit_tile_1g (29), the own checks and check-views of all three passed, and
+release 1.0 came out equal to route-6 (`make release-1-0-unchanged`, inside
+that `make signoff`). The release runs of the three levels (`--release`) on
+that build read SIGNOFF PASS (dit_tile 29 passed, dit_tile_eco 30,
+dit_tile_1g 30, the comparison with runs/signoff.csv among them).
+runs/signoff.csv comes from that build's records. Release 2.0's databases
+are byte for byte those of speed-3, a development build, and release 1.1's
+those of eco-5. Release 2.0 is the commit "Release 2.0, signed off"; it
+differs from b965be6 in release 2.0's route of the repair's delay cells
+(release2/route.tcl, speed-5), which speed-4's repair did not reach because
+it added no delay cell, in the trial target `make r2-repair-trial`, and in
+documents. With a64d3e3, which holds every flow change of the release
+commit, `make r2-gds` on speed-4's build reran only the copy and the repair
+and found every later stage up to date (speed-4).
 
 The timing change in the RTL: at 1 GHz, each ready input port would have fed
 the enables of its 257 output data registers and the stall and sample-done
@@ -137,30 +144,31 @@ sample is unchanged. With it both ports keep over 100 ps after the tree.
 
 ![release 2.0 tile](runs/speed-3.png)
 
-Release 2.0's figures, from speed-3 (commit 48cbf7f, the build folder of
-speed-2 rebuilt from its power grid with the spares' supplies tied):
+Release 2.0's figures, from speed-4 (one `make signoff` of commit b965be6),
+whose release 2.0 databases are byte for byte those of speed-3 (commit
+48cbf7f), where the figures were first read; the picture is speed-3's:
 
 | target | limit | measured, release 2.0 | run |
 |---|---|---|---|
-| setup in every mode and corner | 1.000 ns at SS, no negative slack | +30.5 ps worst (func SS, a 32-bit counter's carry, counter_values[96] to [127]; next emb_in_valid into its skid buffer, +33.9 ps); func TT +162.4 ps, FF +211.6 ps; shift SS +3.52 ns | speed-3 |
-| hold in every mode and corner | no negative slack | func +7.6 ps at FF (scan_in[7] into a scan input), +11.1 ps at TT, +18.1 ps at SS; shift +7.9, +11.2 and +19.5 ps | speed-3 |
-| ready ports (design review, finding S3) | no negative slack | pack_out_ready +239.4 ps placed, +181.3 ps after the tree, +201.6 ps on the final extraction; grad_out_ready +184.4, +114.7, +133.5 ps (make r2-classes) | speed-1, speed-3 |
-| port budgets | 400, 450, 500 ps (core), 990 ps (AXI) | met; worst port path emb_in_valid into the embedding skid buffer, +33.9 ps | speed-3 |
-| forward, backward sample, back to back | 9,600 and 18,000 cycles at 8 PEs | 12,304 and 22,624 at 6 PEs (9,228 and 16,968 at 8), as release 1.1 | speed-3 sign-off bench |
-| SLVT share | 28% of logic cells (plan: 10%) | 0.05% (32 of 66,938 logic cells) | speed-3, make r2-checks |
-| leakage at SS | reported against release 1.1 | 2.319 mW against 2.309 mW (+0.4%), release2/leakage.tcl on speed-2's and eco-5's final databases | speed-2 |
-| clock-pin slew | 60 ps at TT | 38.2 ps | speed-3 |
-| port skew | 50 ps (5% of the period) | 33.7 ps | speed-3 |
-| insertion delay at SS | given to the die | core_clk 423.2 ps, axi_clk 426.5 ps (428.9 and 452.6 ps in 1.0) (integration notes) | speed-3 |
-| IR drop | 3% per rail, SRAMs at 6.7 and 5.6 mW | 1.36% worst (9.5 mV) at 88.05 mW on the workload (estimate) | speed-3 |
-| outline, pins, pin order, ports | release 1.0's | equal to release 1.0's final database (sign-off frozen) | speed-3 |
-| placed cells, utilization | | 66,938 cells, 59.79% | speed-3 |
-| spare cells | about 1% of logic cells, clustered on a grid | 65 clusters: 585 spare logic cells (1.0% of the 59,759 cells at placement), 65 of them flops, and 130 tie cells | speed-3 |
-| scan | 16 balanced chains, flushed | 16 chains of 1,154 flops, all flushed | speed-3, make r2-checks |
-| routing, DRC, LVS | clean | 0 overflow, 0 router violations, DRC and LVS passed | speed-3 |
-| equivalence, gate-level simulation | final netlist equal to RTL with the spares present | equiv, rtl and gatesim passed | speed-3 |
-| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.56% lines, 99.35% branches; 100% and 80%, the survivors of release 1.1, none in new RTL | speed-3 |
-| hand-off views | timing agrees with sign-off within 1 ps | every view loaded; every setup and hold figure equal to sign-off's to 0.1 ps in both modes at SS, TT and FF, and every damaged input rejected | speed-3 build, check-views |
+| setup in every mode and corner | 1.000 ns at SS, no negative slack | +30.5 ps worst (func SS, a 32-bit counter's carry, counter_values[96] to [127]; next emb_in_valid into its skid buffer, +33.9 ps); func TT +162.4 ps, FF +211.6 ps; shift SS +3.52 ns | speed-4 |
+| hold in every mode and corner | no negative slack | func +7.6 ps at FF (scan_in[7] into a scan input), +11.1 ps at TT, +18.1 ps at SS; shift +7.9, +11.2 and +19.5 ps | speed-4 |
+| ready ports (design review, finding S3) | no negative slack | pack_out_ready +239.4 ps placed, +181.3 ps after the tree, +201.6 ps on the final extraction; grad_out_ready +184.4, +114.7, +133.5 ps (make r2-classes) | speed-4 |
+| port budgets | 400, 450, 500 ps (core), 990 ps (AXI) | met; worst port path emb_in_valid into the embedding skid buffer, +33.9 ps | speed-4 |
+| forward, backward sample, back to back | 9,600 and 18,000 cycles at 8 PEs | 12,304 and 22,624 at 6 PEs (9,228 and 16,968 at 8), as release 1.1 | speed-4 sign-off bench |
+| SLVT share | 28% of logic cells (plan: 10%) | 0.05% (32 of 66,938 logic cells) | speed-4, make r2-checks |
+| leakage at SS | reported against release 1.1 | 2.319 mW against 2.309 mW (+0.4%), `make r2-leakage` on the final databases of both releases | speed-4 |
+| clock-pin slew | 60 ps at TT | 38.2 ps | speed-4 |
+| port skew | 50 ps (5% of the period) | 33.7 ps | speed-4 |
+| insertion delay at SS | given to the die | core_clk 423.2 ps, axi_clk 426.5 ps (428.9 and 452.6 ps in 1.0) (integration notes) | speed-4 |
+| IR drop | 3% per rail, SRAMs at 6.7 and 5.6 mW | 1.36% worst (9.5 mV) at 88.05 mW on the workload (estimate) | speed-4 |
+| outline, pins, pin order, ports | release 1.0's | equal to release 1.0's final database (sign-off frozen) | speed-4 |
+| placed cells, utilization | | 66,938 cells, 59.79% | speed-4 |
+| spare cells | about 1% of logic cells, clustered on a grid | 65 clusters: 585 spare logic cells (1.0% of the 59,759 cells at placement), 65 of them flops, and 130 tie cells | speed-4 |
+| scan | 16 balanced chains, flushed | 16 chains of 1,154 flops, all flushed | speed-4, make r2-checks |
+| routing, DRC, LVS | clean | 0 overflow, 0 router violations, DRC and LVS passed | speed-4 |
+| equivalence, gate-level simulation | final netlist equal to RTL with the spares present | equiv, rtl and gatesim passed | speed-4 |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.56% lines, 99.35% branches; 100% and 80%, the survivors of release 1.1, none in new RTL | speed-4 |
+| hand-off views | timing agrees with sign-off within 1 ps | every view loaded; every setup and hold figure equal to sign-off's to 0.1 ps in both modes at SS, TT and FF, and every damaged input rejected | speed-4 build, check-views |
 
 ## What is closed and what is open
 
@@ -229,13 +237,16 @@ Closed, each in route-6 unless named:
   survivor in the RTL that 2.0 adds or changes.
 - `make release-1-0-unchanged` and `make signoff-verdict`, each seen to fail
   on a bad input (gates-1).
+- One `make signoff` from a fresh clone of b965be6, with build/ empty, builds
+  all three releases and signs them off (SIGNOFF PASS for dit_tile,
+  dit_tile_eco and dit_tile_1g; own checks and check-views of all three
+  passed; release 1.0 equal to route-6 inside it), in 3 h 12 min, and the
+  `--release` runs of the three levels on that build pass (runs/speed-4).
 
 Open and known weaknesses:
-- Release 2.0 is not released: one `make signoff` of all three releases from
-  a fresh clone, with build/ empty, and `signoff run
-  signoff/dit_tile_1g.toml --release` on that build are still to run, and so
-  is `make release-1-0-unchanged` inside such a build. Its figures come from
-  speed-3, whose build took several make commands on one folder.
+- The verdict gate of `make signoff` was seen to fail on a copy whose
+  dit_tile read SIGNOFF OPEN with a pending row, by the gate on that copy's
+  sign-off run (gates-1), not within a whole `make signoff`.
 - Release 2.0's post-route repair finds nothing to mend in the flow, so its
   delay-cell route runs only in `make r2-repair-trial` (speed-5), a scratch
   copy with the hold target raised to 16 ps, and that trial database was not
@@ -326,7 +337,8 @@ and runs `signoff run --early` on the placed database.
 | `make r2-repair-trial` | release 2.0: the post-route repair on a scratch copy of the routed build folder with the hold target raised to 16 ps, so that its delay cells are routed and timed, with a picture (a trial, not part of `make signoff`) |
 
 One `make signoff` from a fresh clone rebuilds every result from the
-committed files. It took 1 hour 50 minutes on 15 cores in route-6.
+committed files. It took 3 h 12 min on 15 cores for all three releases in
+speed-4 (1 hour 50 minutes for release 1.0 alone in route-6).
 
 The own checks are the scan shift simulation of the final netlist, the
 four-state reset simulation of the RTL, the equivalence of the RTL changed
