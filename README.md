@@ -121,7 +121,7 @@ that build read SIGNOFF PASS (dit_tile 29 passed, dit_tile_eco 30,
 dit_tile_1g 30, the comparison with runs/signoff.csv among them).
 runs/signoff.csv comes from that build's records. Release 2.0's databases
 are byte for byte those of speed-3, a development build, and release 1.1's
-those of eco-5. Release 2.0 is the commit "Release 2.0, signed off"; it
+those of eco-5. Release 2.0 is commit d317a43 ("Release 2.0, signed off"); it
 differs from b965be6 in release 2.0's route of the repair's delay cells
 (release2/route.tcl, speed-5), which speed-4's repair did not reach because
 it added no delay cell, in the trial target `make r2-repair-trial`, and in
@@ -144,7 +144,8 @@ sample is unchanged. With it both ports keep over 100 ps after the tree.
 
 ![release 2.0 tile](runs/speed-3.png)
 
-Release 2.0's figures, from speed-4 (one `make signoff` of commit b965be6),
+Release 2.0's figures, from speed-4 (one `make signoff` of commit b965be6;
+release commit d317a43),
 whose release 2.0 databases are byte for byte those of speed-3 (commit
 48cbf7f), where the figures were first read; the picture is speed-3's:
 
