@@ -318,7 +318,7 @@ byte those of speed-3, unless another run is named.
        are dont_touch; the spare flops are non-scan DFFHQNx1 on the core
        clock, left free, so the chain checks, which count SDFH flops, leave
        them out.
-     - clock tree stage of speed-1 to speed-3 (65 spare flops clocked),
+     - clock tree stage of speed-1 to speed-4 (65 spare flops clocked),
        ``make r2-checks`` (16 chains of 1,154 flops, 36 floorplan items),
        sign-off equiv, rtl, gatesim, frozen and grid on dit_tile_1g, all
        passed in speed-3 (grid failed in speed-2 until the spares' supplies

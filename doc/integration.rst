@@ -755,7 +755,7 @@ distance of a port register's clock from that mean.
      - 428.9 ps
      - 452.6 ps
      - 30.3 ps
-   * - 2.0 (speed-3)
+   * - 2.0 (speed-3; speed-4 equal)
      - 423.2 ps
      - 426.5 ps
      - 33.7 ps

@@ -223,7 +223,7 @@ Closed, each in route-6 unless named:
   rebuilds release 1.0 and the ECO and signs off both (SIGNOFF PASS for
   dit_tile and dit_tile_eco, own checks and check-views of both passed), in
   3 h 1 min (runs/eco-5). Its databases are byte for byte eco-4's.
-- Release 2.0 (runs/speed-1 to speed-3): the build folder from copies of
+- Release 2.0 (runs/speed-1 to speed-5): the build folder from copies of
   release 1.0's stage scripts with 2.0's settings and SDC (review finding
   S1), the spare cells with open outputs and free flops (S2), the
   registered-ready stages judged after the clock tree (S3), release 1.1's
