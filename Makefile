@@ -102,15 +102,20 @@ gds: finish
 # The hand-off views are built first and loaded back against the sign-off figures after it.
 # Release 1.0 (dit_tile) is built and signed off first, then release 1.1 (dit_tile_eco) as the
 # functional ECO on its routed database (eco/eco.mk). Release 2.0 (dit_tile_1g, release2/release2.mk)
-# is built and signed off beside them, each flow at its pinned thread counts; its log is printed at
-# the end. Releases 1.0 and 1.1 must read SIGNOFF PASS, and release 2.0 PASS or OPEN.
+# is built and signed off beside them, each flow at its pinned thread counts, and release 2.1
+# (dit_tile_1g_eco, release21/release21.mk) follows as the metal-only change of 2.0's final database;
+# their logs are printed at the end. Every release must read SIGNOFF PASS, and release 2.0's outputs
+# must equal those of its build of record.
 SIGNOFF_FLAGS ?= --record
 RELEASE_2_LOG := build/release2.log
+RELEASE_2_STATUS := build/release2.status
+RELEASE_21_LOG := build/release21.log
 
 signoff:
 	@mkdir -p build
 	@failed=""; \
-	$(MAKE) --no-print-directory r2-signoff > $(RELEASE_2_LOG) 2>&1 & release2=$$!; \
+	( $(MAKE) --no-print-directory r2-signoff > $(RELEASE_2_LOG) 2>&1; echo $$? > $(RELEASE_2_STATUS); \
+	  $(MAKE) --no-print-directory r21-signoff > $(RELEASE_21_LOG) 2>&1 ) & releases2=$$!; \
 	if $(MAKE) --no-print-directory gds; then \
 	  $(MAKE) --no-print-directory views || failed="$$failed views"; \
 	  for target in $(SIGNOFF_CHECKS); do \
@@ -123,8 +128,12 @@ signoff:
 	else \
 	  failed="$$failed flow"; \
 	fi; \
-	wait $$release2 || failed="$$failed release-2.0"; \
+	wait $$releases2 || failed="$$failed release-2.1"; \
 	echo "signoff: release 2.0, from $(RELEASE_2_LOG)"; cat $(RELEASE_2_LOG); \
+	test "$$(cat $(RELEASE_2_STATUS) 2>/dev/null)" = 0 || failed="$$failed release-2.0"; \
+	bash scripts/signoff_verdict.sh $(R2_DESIGN) build/signoff/$(R2_DESIGN).verdict.log PASS || failed="$$failed release-2.0-released"; \
+	$(MAKE) --no-print-directory release-2-0-unchanged release-2-0-unchanged-fails release-2-0-gate-fails || failed="$$failed release-2.0-unchanged"; \
+	echo "signoff: release 2.1, from $(RELEASE_21_LOG)"; cat $(RELEASE_21_LOG); \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: passed"
 
@@ -144,6 +153,8 @@ signoff-verdict:
 include flow/views.mk
 include eco/eco.mk
 include release2/release2.mk
+include release21/release21.mk
+include release21/checks.mk
 
 # --------------------------------------------------------------------------
 # Flow checks

@@ -535,7 +535,7 @@ register returns OKAY and has no effect.
      - CTRL
      - RW
      - 0
-     - [0] enable, [1] keep_features, other bits read 0
+     - [0] enable, [1] keep_features, [2] freeze_counters, other bits read 0
    * - 0x008
      - STATUS
      - RO, W1C
@@ -596,8 +596,8 @@ register returns OKAY and has no effect.
      - VERSION
      - RO
      - constant
-     - [15:8] major version (1), [7:0] minor version (1), other bits 0
-       (value 0x0000_0101)
+     - [15:8] major version (1), [7:0] minor version (2), other bits 0
+       (value 0x0000_0102)
 
 PACK_STALL_CYCLES and GRAD_STALL_CYCLES split STALL_CYCLES by output stream.
 A cycle in which both streams stall adds 1 to each of the three counters. The
@@ -607,13 +607,17 @@ satisfy
    max(PACK_STALL_CYCLES, GRAD_STALL_CYCLES) <= STALL_CYCLES <=
    PACK_STALL_CYCLES + GRAD_STALL_CYCLES.
 
-Each read samples one counter, so compare values that you read while neither
-output stream stalls.
+Each read samples one counter, so compare values that you read while the
+counters are frozen (section Counter freeze).
 
 The two stall counters and VERSION were added in release 1.1. Release 1.0
 has no register at 0x02C to 0x034 and answers reads there with 0 and SLVERR,
 and writes with SLVERR. A read of VERSION therefore tells the two releases
 apart.
+
+CTRL.freeze_counters was added in release 2.1, whose VERSION reads
+0x0000_0102. Releases 1.1 and 2.0 read 0x0000_0101, ignore bit 2 of a CTRL
+write and read it as 0.
 
 .. list-table:: STATUS fields
    :header-rows: 1
@@ -673,6 +677,72 @@ apart.
 Other STATUS bits read 0. Counters are 32 bits wide and wrap. Counters and
 STATUS flags are core-domain registers and are reset by rst_n only. CTRL is an
 AXI-domain register and is reset by axi_aresetn only.
+
+Counter freeze
+--------------
+
+While CTRL.freeze_counters is 1, the nine counters (0x010 to 0x030) keep
+their values. Events that occur while they are frozen are lost, and they are
+not counted after the freeze ends. COUNTER_CLEAR and a core reset still set
+the counters to 0. STATUS, its flags and array_busy are not affected, and
+neither is any other part of the tile.
+
+To read a consistent set of counters:
+
+#. Write CTRL with bit 2 set and enable and keep_features at the values they
+   have.
+#. Wait for the write response. No counter changes after it.
+#. Read the nine counters.
+#. Write CTRL with bit 2 clear.
+
+Every CTRL write with wstrb[0] set writes all three fields. A write that sets
+bit 2 by accident therefore freezes the counters too, for example a write of
+0xFFFF_FFFF or 0x7 from code that only means to set enable. Releases before
+2.1 ignore bit 2, so such code shows no fault there. On release 2.1 the
+counters then stay frozen until a write clears the bit, so write CTRL with
+exactly the bits you intend.
+
+**Cycle rule.** Each counter samples its event on a clk edge and changes on the
+next edge. A CTRL write is accepted on an axi_clk edge, which is also a clk
+edge (edge A below). The value written applies to every event sampled on edge
+A or later, and the previous value to every event sampled before edge A:
+
+- After a write of 1 accepted on edge A, the first event not counted is the
+  one sampled on edge A. The event sampled on edge A-1 is still counted on
+  edge A, the counter's last increment until the freeze ends.
+- After a write of 0 accepted on edge A, the first event counted is the one
+  sampled on edge A, and the counter changes for it on edge A+1. The event
+  sampled on edge A-1 is not counted.
+
+A freeze set on edge A and cleared on edge B therefore drops exactly the
+events sampled on edges A to B-1. The table gives the event that each counter
+samples on edge A.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - counter
+     - event sampled on edge A
+   * - FORWARD_SAMPLES
+     - a pack_out beat with pack_out_last transferred on edge A
+   * - BACKWARD_SAMPLES
+     - a grad_out beat with grad_out_last transferred on edge A
+   * - STALL_CYCLES, PACK_STALL_CYCLES, GRAD_STALL_CYCLES
+     - a stall in the clk cycle that ends at edge A (valid high and ready low
+       at edge A)
+   * - BUSY_CYCLES
+     - a job active in the clk cycle that ends at edge A, the cycle that
+       array_busy in STATUS shows from edge A to edge A+1
+   * - EMB_FRAMING_ERRORS, GRAD_FRAMING_ERRORS, ORPHAN_GRADIENTS
+     - the error whose STATUS flag (emb_framing_error, grad_framing_error,
+       orphan_gradient) is set on edge A+1. The counter changes on the edge at
+       which the flag is set, or would be set if it is already 1.
+
+For example, if pack_out_valid is high and pack_out_ready low on every edge
+around a write of 1 accepted on edge A, STALL_CYCLES and PACK_STALL_CYCLES
+count the stall cycle that ends at edge A-1 and then stop. A last packed beat
+transferred on edge A-1 is counted, and one transferred on edge A is not.
 
 Resets
 ------
@@ -734,10 +804,10 @@ core_reset_seen is 1 after power-up and you must clear it before streaming.
 
 **AXI reset alone.** The slave drops any transaction in progress without a
 response, and its ready and valid outputs are low during the reset. CTRL
-returns to 0 (enable 0, keep_features 0). The core carries on. A running job
-completes, filling and queued slots keep their latched keep bit, and counters
-and flags keep their values. Because enable is 0, no new job starts until you
-write enable again.
+returns to 0 (enable 0, keep_features 0, freeze_counters 0). The core carries
+on. A running job completes, filling and queued slots keep their latched keep
+bit, and counters and flags keep their values. Frozen counters start counting
+again. Because enable is 0, no new job starts until you write enable again.
 
 **Both resets together** have both effects.
 
@@ -773,6 +843,11 @@ Requests that meet
    * - W1C or COUNTER_CLEAR write and an event in the same core cycle
      - The clear acts in the two core cycles after the axi_clk edge that
        accepts the write. An event in either of those cycles is lost.
+   * - CTRL write of freeze_counters and a counter event in the same core
+       cycle
+     - An event sampled on the clk edge that accepts the write follows the
+       new value, and one sampled on the clk edge before follows the old value
+       (section Counter freeze). A frozen event is lost.
    * - gradient arrival and the choice between two held samples
      - The gradient belongs to the oldest held sample without a gradient,
        decided when its first beat reaches the unpacker.

@@ -411,8 +411,9 @@ Clocks, resets and modes
 The die's clock unit divides the core clock by two and delivers axi_clk with
 its rising edges aligned to every second rising edge of clk. The clocks are
 synchronous, so every transfer between them is a timed path with no
-synchronizer. Counters and status are read across this crossing. Uncertainty is
-33 ps for setup and 8 ps for hold on every clock.
+synchronizer. Counters and status are read across this crossing, and the core
+reads the CTRL fields across it directly. Uncertainty is 33 ps for setup and
+8 ps for hold on every clock.
 
 In shift mode the AXI domain takes clk through the test clock mux
 (``dit_clock_mux``, selected by test_mode), so the whole tile shifts on
@@ -430,6 +431,34 @@ synchronizer output, so it changes only just after a clock edge and is timed.
 test_mode bypasses both synchronizers. The minimum reset lengths and the
 effect of each reset are given in the Dhahran-DIT interface document, section
 Resets.
+
+Counter freeze
+--------------
+
+Release 2.1 adds CTRL bit 2, freeze_counters, so that software can read the
+nine counters as one consistent set. The bit is an axi_clk register in
+``dit_regs`` beside enable and keep_features, written and reset as they are,
+and ``dit_counters`` reads it directly. A counter increments on its event only
+while the bit is 0, and COUNTER_CLEAR and the core reset keep priority over
+it.
+
+The bit gates the counter increments and not the event registers. The
+framing, orphan and busy events also set the STATUS flags and array_busy, and
+STATUS must behave as in release 2.0 while the counters are frozen. The
+counters see the bit as it stood before each clk edge, as they see every
+register, so a write applies from the events sampled on the edge that accepts
+it. The Dhahran-DIT interface document, section Counter freeze, gives this
+rule for each counter.
+
+CTRL reads as {29'd0, freeze_counters, keep_features, enable}. The read data
+register loads only on the edge that accepts a read, so a response that waits
+for rready does not change when CTRL changes.
+
+VERSION reads 0x0000_0102. Each VERSION bit has its own kit tie cell, and
+release 2.1 turns minor bit 0 into a TIELO cell (``u_minor_bit0_tielo``) and
+bit 1 into a TIEHI cell (``u_minor_bit1_tiehi``). Release 2.1 is built as a
+metal-only change of release 2.0's layout, and the synthesized 2.1 RTL is its
+reference for equivalence.
 
 Test
 ----
@@ -811,6 +840,19 @@ fills it to 52% within one point.
        sources adds exactly 66 flops (two event flops and two 32-bit
        counters), and every named flop of release 1.0 keeps its name. The
        four-state reset simulation passes on the patched sources
+   * - ``dit_counters``, ``dit_regs``, ``dit_tile``
+     - release 2.1: CTRL bit 2 (freeze_counters) holds the nine counters, and
+       VERSION reads 0x0000_0102 (section Counter freeze). dit_tile carries
+       the bit from dit_regs to dit_counters. No other register, port or
+       cycle count changes, and a sample still takes 12,304 cycles forward
+       and 22,624 backward at 6 PEs
+     - software reads the counters one at a time, so a set read while
+       traffic runs is not consistent
+     - a metal-only change of release 2.0's final database, with release
+       2.0's sources and 2.1's patch as the RTL. ``make r21-unchanged`` shows
+       that only these three modules differ from release 2.0. Synthesis of
+       the patched sources adds exactly one flop
+       (``ctrl_freeze_counters_reg``), and the tie cells keep their count
 
 Open points
 -----------

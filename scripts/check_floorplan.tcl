@@ -330,6 +330,13 @@ proc onward_pins {net} {
       }
     } elseif {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
       lappend pins [list pin $iterm]
+    } elseif {$::spliced_flops && [[$iterm getMTerm] getName] eq "A2" && [string match AO22* [[$inst getMaster] getName]]} {
+      lassign [scan_mux $inst] flop fault
+      if {$flop ne "" && $fault eq ""} {
+        lappend pins [list pin [$flop findITerm D]]
+      } elseif {$flop ne ""} {
+        lappend ::refused_muxes "[$inst getName] ($fault)"
+      }
     }
   }
   foreach bterm [$net getBTerms] {
@@ -340,7 +347,63 @@ proc onward_pins {net} {
   return $pins
 }
 
+# Spliced flops, taken as chain members when SCAN_SPLICED_FLOPS is 1
+# A non-scan DFFHQN flop belongs to a chain when its D is driven by an AO22 scan mux: A2 on the
+# chain, A1 on the scan-enable tree and B1 from an inverter of that tree, so that the AO22 passes
+# A2 in shift. The scan-enable tree is the scan_en port net and every net behind its buffers.
+set spliced_flops [expr {[info exists ::env(SCAN_SPLICED_FLOPS)] && $::env(SCAN_SPLICED_FLOPS) eq "1"}]
+set scan_enable_nets [dict create]
+proc is_buffer {master} {
+  expr {[is_repeater $master] && ![string match INV* [$master getName]]}
+}
+proc collect_scan_enable {net} {
+  if {[dict exists $::scan_enable_nets [$net getName]]} return
+  dict set ::scan_enable_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![is_buffer [[$iterm getInst] getMaster]]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        collect_scan_enable [$output getNet]
+      }
+    }
+  }
+}
+proc on_scan_enable {iterm} {
+  expr {[$iterm getNet] ne "NULL" && [dict exists $::scan_enable_nets [[$iterm getNet] getName]]}
+}
+
+# Return the non-scan flop that an AO22 alone drives, and what keeps the AO22 from being its scan mux
+proc scan_mux {mux} {
+  set y [[$mux findITerm Y] getNet]
+  if {$y eq "NULL" || [llength [$y getBTerms]] != 0} {
+    return {"" ""}
+  }
+  set loads [lmap iterm [$y getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set d [lindex $loads 0]
+  if {[llength $loads] != 1 || [[$d getMTerm] getName] ne "D" || ![string match DFFHQN* [[[$d getInst] getMaster] getName]]} {
+    return {"" ""}
+  }
+  set flop [$d getInst]
+  if {![on_scan_enable [$mux findITerm A1]]} {
+    return [list $flop "A1 is not on the scan-enable tree"]
+  }
+  set b1 [[$mux findITerm B1] getNet]
+  if {$b1 ne "NULL"} {
+    foreach iterm [$b1 getITerms] {
+      set inverter [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match INV* [[$inverter getMaster] getName]] && [on_scan_enable [$inverter findITerm A]]} {
+        return [list $flop ""]
+      }
+    }
+  }
+  return [list $flop "B1 is not driven by an inverter of the scan-enable tree"]
+}
+
 if {$stage in {placed routed}} {
+  if {$spliced_flops} {
+    collect_scan_enable [[$block findBTerm $scan_enable_port] getNet]
+    puts "check_floorplan: spliced flops taken, scan-enable tree of [dict size $scan_enable_nets] nets"
+  }
   set channel [open $build_dir/1_synth.syncs]
   set sync_prefixes [split [string trim [read $channel]] "\n"]
   close $channel
@@ -375,8 +438,12 @@ if {$stage in {placed routed}} {
     set members {}
     set tail ""
     while {$net ne "NULL" && [llength $members] <= [dict size $scan_flops]} {
+      set refused_muxes {}
       set onward [onward_pins $net]
       set after [expr {[llength $members] ? [lindex $members end] : "$scan_in_port\[$chain\]"}]
+      if {$spliced_flops} {
+        expect chain_splice {[llength $refused_muxes] == 0} "chain $chain reaches [join $refused_muxes {, }] after $after, which is no scan mux"
+      }
       expect chain_fork {[llength $onward] <= 1} "chain $chain forks after $after into [llength $onward] scan inputs or ports"
       if {[llength $onward] != 1} break
       lassign [lindex $onward 0] kind pin
@@ -387,6 +454,9 @@ if {$stage in {placed routed}} {
       set flop [$pin getInst]
       foreach prefix $sync_prefixes {
         expect chain_synchronizer {$prefix eq "" || [string first "$prefix." [$flop getName]] != 0} "chain $chain passes the synchronizer stage [$flop getName]"
+      }
+      if {![string match SDFH* [[$flop getMaster] getName]]} {
+        puts "check_floorplan: chain $chain takes [$flop getName] after $after, through its scan mux"
       }
       dict incr scan_flops [$flop getName]
       lappend members [$flop getName]

@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
-# Release 1.0 outputs against route-6
+# Release outputs against a run of record
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 FILES="1_synth.v 6_final.v 6_final.def 6_final.gds"
+run=${RELEASE_RUN:-route-6}
+release=${RELEASE_NAME:-release 1.0}
 
 usage() {
     echo "release_unchanged: usage: release_unchanged.sh check DIGESTS FOLDER | write FOLDER"
@@ -27,7 +29,7 @@ method_of() {
 
 write() {
     local folder=$1 file output
-    echo "# SHA-256 of route-6's release 1.0 outputs, made by sha256sum and for the GDS, with its dates zeroed, by scripts/compare_gds.py --digest. Regenerate them from a build equal to route-6's with bash scripts/release_unchanged.sh write FOLDER > runs/route-6.sha256"
+    echo "# SHA-256 of $run's $release outputs, made by sha256sum and for the GDS, with its dates zeroed, by scripts/compare_gds.py --digest. Regenerate them from a build equal to $run's with ${RELEASE_RUN:+RELEASE_RUN=$run RELEASE_NAME='$release' }bash scripts/release_unchanged.sh write FOLDER > runs/$run.sha256"
     for file in $FILES; do
         [ -f "$folder/$file" ] || { echo "release_unchanged: FAIL no $folder/$file" >&2; exit 1; }
         output=$(digest_of "$(method_of "$file")" "$folder/$file")
@@ -83,17 +85,17 @@ check() {
             echo "release_unchanged: FAIL $file could not be read: ${output:-no digest}"
             failed="$failed $file"
         elif [ "$digest" != "${expected[$file]}" ]; then
-            echo "release_unchanged: FAIL $file differs from route-6's ($(method_of "$file") $digest, route-6 ${expected[$file]})"
+            echo "release_unchanged: FAIL $file differs from $run's ($(method_of "$file") $digest, $run ${expected[$file]})"
             failed="$failed $file"
         else
-            echo "release_unchanged: $file equal to route-6's ($(method_of "$file"))"
+            echo "release_unchanged: $file equal to $run's ($(method_of "$file"))"
         fi
     done
     if [ -n "$failed" ]; then
         echo "release_unchanged: FAILED:$failed"
         exit 1
     fi
-    echo "release_unchanged: PASS, release 1.0 in $folder equals route-6"
+    echo "release_unchanged: PASS, $release in $folder equals $run"
 }
 
 case "${1:-}" in

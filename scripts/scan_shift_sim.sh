@@ -55,9 +55,12 @@ timeout "$timeout_s" yosys -q -l "$work/cells.log" -p "${read_commands}write_ver
 progress "modelled the cells of ${#libraries[@]} libraries"
 
 # Match cells with models and write the chain lengths
+# SCAN_SPLICED_FLOPS=1 traces the chains in the netlist first, with flops behind a scan mux among them.
 models=("$work/cells.v" tests/scan_shift/icg_cells.v tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv)
+spliced=()
+[ "${SCAN_SPLICED_FLOPS:-0}" = 1 ] && spliced=(--spliced-flops)
 python3 scripts/scan_shift_prepare.py --netlist "$netlist" --chains "$chains" --models "${models[@]}" \
-    --lengths "$work/chain_lengths.hex" --stubs "$work/stubs.v" || fail "the netlist or the chain table cannot be simulated"
+    --lengths "$work/chain_lengths.hex" --stubs "$work/stubs.v" "${spliced[@]}" || fail "the netlist or the chain table cannot be simulated"
 
 # Build the simulation
 # The C++ compiler runs without optimization, which builds about eight times faster for a run of under a second.
