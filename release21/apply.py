@@ -29,6 +29,8 @@ for number, line in enumerate(open(changes_path), 1):
         if words[1] in spares:
             fail(f"line {number}: {words[1]} is listed twice")
         spares[words[1]] = " ".join(words[2:])
+    elif words[0] == "wide" and len(words) >= 2:
+        continue
     elif words[0] == "pin" and len(words) >= 4:
         moves.append((number, words[1], words[2], words[3], " ".join(words[4:])))
     else:

@@ -48,6 +48,7 @@ r21-unchanged: r2-copy r21-copy
 # --------------------------------------------------------------------------
 
 R21_THREADS ?= 8
+R21_WIDE_NETS = $(shell awk '$$1 == "wide" { print $$2 }' release21/changes.txt)
 .PHONY: r21-change r21-route r21-finish r21-gds
 
 # Apply the change list, cutting the branches of the pins that leave a net
@@ -58,8 +59,8 @@ r21-change: r21-synth
 
 # Route the change nets with every other net held
 r21-route: r21-change
-	$(call run_r21_stage,8_2_route,$(R21_BUILD)/8_2_route.odb,$(R21_BUILD)/8_1_change.odb $(R21_BUILD)/change_nets.txt $(R21_BUILD)/change_pins.txt release21/route.py,\
-	  R21_ROUTE_THREADS=$(R21_THREADS) $(OPENROAD) -python $(R21_HERE)/release21/route.py 8_1_change.odb change_nets.txt 8_2_route.odb .)
+	$(call run_r21_stage,8_2_route,$(R21_BUILD)/8_2_route.odb,$(R21_BUILD)/8_1_change.odb $(R21_BUILD)/change_nets.txt $(R21_BUILD)/change_pins.txt release21/changes.txt release21/route.py,\
+	  R21_ROUTE_THREADS=$(R21_THREADS) R21_ROUTE_WIDE_NETS="$(R21_WIDE_NETS)" $(OPENROAD) -python $(R21_HERE)/release21/route.py 8_1_change.odb change_nets.txt 8_2_route.odb .)
 
 r21-finish: r21-route
 	$(call run_r21_stage,8_3_finish,$(R21_BUILD)/6_final.odb,$(R21_BUILD)/8_2_route.odb release21/finish.tcl $(R21_COMMON) $(R21_BUILD)/constraints/dit_tile.func.sdc,\

@@ -82,6 +82,45 @@ def inside(rect):
     return rect[0] < window[2] and window[0] < rect[2] and rect[1] < window[3] and window[1] < rect[3]
 
 
+# Held wires on M2 to M5 are lengthened by the corner spacing at both ends, since the router checks
+# no corner against an obstruction (two corner-spacing markers on M2 at sign-off, runs/freeze-1).
+# Pads, short stubs and wires within 0.5 um of a change net's pin keep their size, so that the
+# pins stay reachable.
+corner = int(round(float(os.environ.get("R21_ROUTE_CORNER_UM", "0.02")) * block.getDbUnitsPerMicron()))
+
+
+near = int(0.5 * block.getDbUnitsPerMicron())
+bucket = 2 * block.getDbUnitsPerMicron()
+pin_boxes = {}
+for name in kept:
+    for iterm in block.findNet(name).getITerms():
+        box = iterm.getBBox()
+        rect = (box.xMin() - near, box.yMin() - near, box.xMax() + near, box.yMax() + near)
+        for bx in range(rect[0] // bucket, rect[2] // bucket + 1):
+            for by in range(rect[1] // bucket, rect[3] // bucket + 1):
+                pin_boxes.setdefault((bx, by), []).append(rect)
+
+
+def near_pin(rect):
+    for bx in range(rect[0] // bucket, rect[2] // bucket + 1):
+        for by in range(rect[1] // bucket, rect[3] // bucket + 1):
+            for box in pin_boxes.get((bx, by), ()):
+                if rect[0] < box[2] and box[0] < rect[2] and rect[1] < box[3] and box[1] < rect[3]:
+                    return True
+    return False
+
+
+def grow(layer, rect):
+    x0, y0, x1, y1 = rect
+    if layer.getType() != "ROUTING" or layer.getName() == "M1" or near_pin(rect):
+        return rect
+    if x1 - x0 >= 3 * (y1 - y0):
+        return x0 - corner, y0, x1 + corner, y1
+    if y1 - y0 >= 3 * (x1 - x0):
+        return x0, y0 - corner, x1, y1 + corner
+    return rect
+
+
 # Hold the other nets' wires as obstructions and remove those nets, in the scratch copy only
 for inst in block.getInsts():
     inst.setDoNotTouch(False)
@@ -110,7 +149,7 @@ for net in list(block.getNets()):
                     boxes = [(shape.getTechLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))]
                 for layer, rect in boxes:
                     if layer.getName() in layers and inside(rect):
-                        odb.dbObstruction.create(block, layer, *rect)
+                        odb.dbObstruction.create(block, layer, *grow(layer, rect))
                         obstructions += 1
     net.setDoNotTouch(False)
     odb.dbNet.destroy(net)
@@ -124,6 +163,30 @@ for layer in layers.values():
     for rect in blocks:
         if rect[0] < rect[2] and rect[1] < rect[3]:
             odb.dbObstruction.create(block, layer, *rect)
+
+# Give the named nets wires of double width and spacing on M4 and M5, to keep a long clock branch
+# sharp; on M2 and M3, where they reach their pins, the default rule holds
+wide_nets = os.environ.get("R21_ROUTE_WIDE_NETS", "").split()
+wide_rule = "freeze_double"
+
+
+def add_wide_rule(target_block):
+    rule = odb.dbTechNonDefaultRule.create(target_block, wide_rule)
+    for name, scale in (("M2", 1), ("M3", 1), ("M4", 2), ("M5", 2)):
+        layer = target_block.getTech().findLayer(name)
+        layer_rule = odb.dbTechLayerRule.create(rule, layer)
+        layer_rule.setWidth(scale * layer.getWidth())
+        layer_rule.setSpacing(scale * layer.getSpacing())
+    return rule
+
+
+if wide_nets:
+    rule = add_wide_rule(block)
+    for name in wide_nets:
+        if name not in kept:
+            fail(f"wide net {name} is not a change net")
+        block.findNet(name).setNonDefaultRule(rule)
+    log(f"{len(wide_nets)} nets routed at double width and spacing on M4 and M5")
 
 # Route the change nets
 design.evalTclString(f"set_thread_count {threads}")
@@ -154,7 +217,8 @@ def decode(wire):
         if opcode == odb.dbWireDecoder.PATH:
             items.append(("path", decoder.getLayer().getName(), decoder.getWireType()))
         elif opcode == odb.dbWireDecoder.RULE:
-            items.append(("rule", decoder.getRule().getName()))
+            layer_rule = decoder.getRule()
+            items.append(("rule", layer_rule.getNonDefaultRule().getName(), layer_rule.getLayer().getName()))
         elif opcode == odb.dbWireDecoder.POINT:
             items.append(("point", *decoder.getPoint()))
         elif opcode == odb.dbWireDecoder.POINT_EXT:
@@ -179,6 +243,10 @@ if odb.read_db(target_db, change_path) is None:
     fail(f"cannot read {change_path}")
 target = target_db.getChip().getBlock()
 target_tech = target_db.getTech()
+if wide_nets:
+    target_rule = add_wide_rule(target)
+    for name in wide_nets:
+        target.findNet(name).setNonDefaultRule(target_rule)
 for name, items in routed.items():
     net = target.findNet(name)
     if net.getWire() is not None:
@@ -196,9 +264,10 @@ for name, items in routed.items():
             pending = (target_tech.findLayer(entry[1]), entry[2])
         elif kind == "rule":
             rule = target.findNonDefaultRule(entry[1])
-            if rule is None:
-                fail(f"no rule {entry[1]} for {name}")
-            pending = pending + (rule,)
+            layer_rule = rule.getLayerRule(target_tech.findLayer(entry[2])) if rule is not None else None
+            if layer_rule is None:
+                fail(f"no rule {entry[1]} on {entry[2]} for {name}")
+            pending = pending + (layer_rule,)
         else:
             if pending is not None:
                 encoder.newPath(*pending)

@@ -19,7 +19,7 @@ layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "release 2.1 is made on release 2.0's base layers, and its wiring stays on M1 to M5"
 
 # A metal-only change: no cell added, removed, moved or resized, and only the nets that
-# release21/changes.txt moves pins onto or off are rerouted (65 nets)
+# release21/changes.txt moves pins onto or off are rerouted (61 nets)
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -38,7 +38,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 65
+max = 61
 
 [[mode]]
 name = "func"
