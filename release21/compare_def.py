@@ -383,8 +383,14 @@ def main():
     faults = []
     for text in (base["plain"] - eco["plain"]):
         faults.append(("statement", text.split()[0], f"only in the base: {text[:120]}"))
+    rules_of_change = {attribute.split()[1] for name, net in eco["nets"].items() if name in changed
+                       for attribute in net[4] if attribute.startswith("NONDEFAULTRULE ")}
     for text in (eco["plain"] - base["plain"]):
-        faults.append(("statement", text.split()[0], f"only in the ECO: {text[:120]}"))
+        words = text.split()
+        if words[:2] == ["NONDEFAULTRULES", "-"] and words[2] in rules_of_change:
+            log(f"rule {words[2]} added, used by change nets only")
+            continue
+        faults.append(("statement", words[0], f"only in the ECO: {text[:120]}"))
     compare_components(base["components"], eco["components"], faults)
     compare_keyed("pin", base["pins"], eco["pins"], faults)
     compare_keyed("special net", base["special"], eco["special"], faults)

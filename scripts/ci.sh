@@ -45,6 +45,9 @@ step "signoff lock, design, bench of release 1.1" signoff_partial build/ci/signo
 step "release 2.0 build folder" make --no-print-directory r2-copy
 step "signoff lock, design, bench of release 2.0" signoff_partial build/ci/signoff_1g.log \
     signoff run signoff/dit_tile_1g.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_1g
+step "release 2.1 build folder and its patched modules" make --no-print-directory r21-unchanged
+step "signoff lock, design, bench of release 2.1" signoff_partial build/ci/signoff_1g_eco.log \
+    signoff run signoff/dit_tile_1g_eco.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_1g_eco
 step "flow through global placement and its checks" make --no-print-directory ci-flow
 step "signoff early on the placed database" signoff_partial build/ci/signoff_early.log \
     signoff run signoff/dit_tile.toml --early build/dit_tile/5_place.odb -j "$jobs"
