@@ -57,10 +57,10 @@ r21-change: r21-synth
 	  $(OPENROAD) -python $(R21_HERE)/release21/apply.py $(R21_HERE)/$(R2_BUILD)/6_final.odb $(R21_HERE)/$(R2_BUILD)/scan_chains.txt \
 	    $(R21_HERE)/release21/changes.txt 8_1_change.odb .)
 
-# Route the change nets with every other net held
+# Route the change nets with every other net held, and check them against their real neighbours
 r21-route: r21-change
-	$(call run_r21_stage,8_2_route,$(R21_BUILD)/8_2_route.odb,$(R21_BUILD)/8_1_change.odb $(R21_BUILD)/change_nets.txt $(R21_BUILD)/change_pins.txt release21/changes.txt release21/route.py,\
-	  R21_ROUTE_THREADS=$(R21_THREADS) R21_ROUTE_WIDE_NETS="$(R21_WIDE_NETS)" $(OPENROAD) -python $(R21_HERE)/release21/route.py 8_1_change.odb change_nets.txt 8_2_route.odb .)
+	$(call run_r21_stage,8_2_route,$(R21_BUILD)/8_2_route.odb,$(R21_BUILD)/8_1_change.odb $(R21_BUILD)/change_nets.txt $(R21_BUILD)/change_pins.txt release21/changes.txt release21/route.py release21/route.sh release21/route_check.tcl,\
+	  R21_ROUTE_THREADS=$(R21_THREADS) R21_ROUTE_WIDE_NETS="$(R21_WIDE_NETS)" OPENROAD="$(OPENROAD)" bash $(R21_HERE)/release21/route.sh 8_1_change.odb change_nets.txt 8_2_route.odb .)
 
 r21-finish: r21-route
 	$(call run_r21_stage,8_3_finish,$(R21_BUILD)/6_final.odb,$(R21_BUILD)/8_2_route.odb release21/finish.tcl $(R21_COMMON) $(R21_BUILD)/constraints/dit_tile.func.sdc,\
