@@ -164,17 +164,17 @@ for layer in layers.values():
         if rect[0] < rect[2] and rect[1] < rect[3]:
             odb.dbObstruction.create(block, layer, *rect)
 
-# Give the named nets wires of triple width on M5 and double spacing on M4 and M5, to keep a long
-# clock branch sharp. A width of twice the minimum breaks the rule against even multiples in a
-# layer's cross direction (M4.W.3 at sign-off, runs/freeze-2), and on M2 and M3, where the nets
-# reach their pins, the default rule holds.
+# Give the named nets wires of triple width and double spacing on M4 and M5, to keep a long clock
+# branch sharp. A width of twice the minimum breaks the rule against even multiples in a layer's
+# cross direction (M4.W.3 at sign-off, runs/freeze-2), and on M2 and M3, where the nets reach their
+# pins, the default rule holds.
 wide_nets = os.environ.get("R21_ROUTE_WIDE_NETS", "").split()
 wide_rule = "freeze_wide"
 
 
 def add_wide_rule(target_block):
     rule = odb.dbTechNonDefaultRule.create(target_block, wide_rule)
-    for name, width, spacing in (("M2", 1, 1), ("M3", 1, 1), ("M4", 1, 2), ("M5", 3, 2)):
+    for name, width, spacing in (("M2", 1, 1), ("M3", 1, 1), ("M4", 3, 2), ("M5", 3, 2)):
         layer = target_block.getTech().findLayer(name)
         layer_rule = odb.dbTechLayerRule.create(rule, layer)
         layer_rule.setWidth(width * layer.getWidth())
@@ -188,7 +188,7 @@ if wide_nets:
         if name not in kept:
             fail(f"wide net {name} is not a change net")
         block.findNet(name).setNonDefaultRule(rule)
-    log(f"{len(wide_nets)} nets routed wide on M5 and with double spacing on M4 and M5")
+    log(f"{len(wide_nets)} nets routed at triple width and double spacing on M4 and M5")
 
 # Route the change nets
 design.evalTclString(f"set_thread_count {threads}")
