@@ -358,3 +358,79 @@ byte those of speed-3, unless another run is named.
        (``make signoff-verdict``); release 2.0 may read OPEN.
      - the gate on a copy whose dit_tile read OPEN (gates-1), and
        speed-4's ``make signoff``, whose gate read SIGNOFF PASS for both
+
+Release 2.1
+-----------
+
+The plan of release 2.1, the counter freeze made as a metal-only change of
+release 2.0's final database, was reviewed against release 2.0's netlist, clock
+tree and scan chains and against release 1.1's ECO records. It found the four
+faults M1 to M4. The covering items are tests of the 2.1 bench, make targets,
+sign-off checks of the dit_tile_1g_eco configuration and the run records
+freeze-1 and freeze-2. Release 2.1 is not signed off: the freeze misses setup
+into the counters at 1 GHz, because no spare lies near them (freeze-2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 35 12
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - In shift the AXI branch of the clock is about 100 ps behind the core
+       registers. A plain spare flop captures D on every shift edge, from
+       s_axi_wdata[2] through about three gates with no port buffer, so
+       shift hold fails, and a functional flop outside the chains breaks full
+       scan.
+     - high
+     - A spare AO22x1 and INVx1 form the freeze flop's scan mux on scan_en,
+       the flop is spliced between s_axi_rdata[21]_reg and
+       ctrl_keep_features_reg on their axi_clk leaf (chain 15, 1,155 flops),
+       and a spare BUFx2 is s_axi_wdata[2]'s port buffer.
+     - shift hold at FF met (sign-off slack, freeze-1 and freeze-2); ``make
+       r21-chains`` and ``make r21-scan-shift`` (chain 15 of 1,155 flops
+       traced through the scan mux and flushed), their failing case in ``make
+       r21-splice-test``. Func hold from s_axi_wdata[2] at FF missed by 11.2
+       ps in freeze-1 and is met in freeze-2, whose next state lies 135 um
+       from the pin.
+   * - M2
+     - Holding the other nets as special wires hid corner-spacing errors in
+       release 1.1, and each moved pin keeps its old net's wire, which held
+       as it is would short to the new net.
+     - high
+     - release21/route.py holds every other net's wires and vias as
+       obstructions on M1 to M5 in a scratch session, with the router's rule
+       check against them. release21/apply.py cuts each net's branch to a pin
+       that leaves it, back to its remaining pins. Every net that gains or
+       loses a pin is in the change list's net list.
+     - 0 router violations against the held wires, LVS of dit_tile_1g_eco,
+       and ``make r21-compare-def`` (68,138 nets outside the change list
+       unchanged) with ``make r21-compare-def-fails`` (freeze-2). Open:
+       sign-off's routing check and the route's own rule check find three
+       corner-spacing markers at pins that change nets took over, beside held
+       wires, which the router did not see against the obstructions
+       (freeze-2, signoff/pending)
+   * - M3
+     - An OR term into read data bit 2 built from CTRL's read select and the
+       freeze bit alone acts while no read is accepted, so a response waiting
+       on rready would change.
+     - medium
+     - The term is ANDed with the read accept (_37835_, active low, the net
+       that loads the read data register).
+     - the bench's freeze_axi test on the RTL, with its failing case on a
+       copy that ORs the bit into a waiting response, and sign-off equiv at
+       s_axi_rdata[2] (freeze-1, freeze-2)
+   * - M4
+     - The framing and orphan event registers drive both a counter and a
+       sticky STATUS flag, and synthesis merged busy_event into array_busy,
+       so gating a whole event net would stop the flags and array_busy while
+       frozen.
+     - medium
+     - Only each counter's loads move to the gated net; the change list
+       names them, found by tracing each event's fan-out to the counter's D
+       pins alone. The STATUS loads stay on release 2.0's nets.
+     - sign-off equiv (freeze-1, freeze-2) and the bench's freeze_status
+       test, whose STATUS checks also pass on release 2.0's RTL

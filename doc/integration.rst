@@ -783,3 +783,50 @@ VERSION's major and minor bits each come from a tie cell of their own,
 ``u_regs.u_version_ties.u_major_bit<n>_tiehi`` or ``_tielo`` and the same for
 minor. A metal-only change sets a new revision by moving a bit's load to a
 tie cell of the other value, for example a spare TIEHI or TIELO nearby.
+
+Release 2.1, the counter freeze
+-------------------------------
+
+Release 2.1 is a metal-only change of release 2.0: its cells, spares, tie
+cells and fill are release 2.0's, in the same places, and only wires and vias
+on M1 to M5 differ, so that you can take its masks from V5 up and its base
+layers from release 2.0. Its pins, pin order, outline and ports are release
+2.0's. Release 2.1 is not signed off at 1 GHz (see the README), so treat its
+figures as those of a trial.
+
+The freeze flop (``spare_c35_10_DFFHQNx1_ASAP7_75t_L``) is clocked from the
+AXI leaf ``clknet_2_2__leaf_axi_clock``, which now has 17 sinks and runs at
+three times the minimum width on M4 and M5. At SS its earliest arrival rose
+from 453.3 to 456.7 ps and its latest, now at the freeze flop, from 454.8 to
+472.5 ps (runs/freeze-2). The flop sits in scan chain 15, which
+now holds 1,155 flops; the other chains hold 1,154.
+
+Spares used by release 2.1, by cluster:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - cells used
+     - function
+   * - c35
+     - DFFHQNx1, INVx2, BUFx2, AO22x1, NOR2x1, INVx1, AOI21x1
+     - freeze flop, its fan-out and chain buffer, two counter gates, read
+       select
+   * - c34, c36, c24
+     - AO22x1, NOR2x1, INVx2 each
+     - two counter gates each
+   * - c13
+     - AO22x1, INVx1, AOI22x1, NOR2x1, INVx2, BUFx2
+     - scan mux, next state, s_axi_wdata[2]'s port buffer
+   * - c23, c25
+     - NOR2x1, AO22x1 each
+     - CTRL read term into s_axi_rdata[2]
+
+Spares left, of 65 clusters: 64 DFFHQNx1, 63 INVx1, 60 INVx2, 63 BUFx2, 65
+NAND2x1, 58 NOR2x1, 64 AOI21x1, 64 AOI22x1, 58 AO22x1 and 65 TIEHIx1, with
+every TIELO still tying its cluster. None of the 65 clusters lies in the
+channel between the fourth and fifth bank columns (x 114.0 to 141.7 um above
+85.2 um), which holds the AXI block and the counters; the nearest clusters to
+that logic are c35, c34 and c36, 70 um below it. A later change to the AXI
+block or the counters meets the same distance.

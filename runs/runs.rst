@@ -219,3 +219,30 @@ speed-3's.
      - not read
      - 0 router violations
      - not finished
+   * - :doc:`freeze-1`
+     - 778f12d (release 2.0's dev build, equal to speed-4)
+     - release 2.1, first form: change list applied and routed against the held nets, sign-off without the function checks (FAIL)
+     - -596.0 (extracted)
+     - -52,190
+     - -11.4 (func, FF)
+     - 0
+     - 0 router violations; 2 corner-spacing markers at sign-off
+     - 12,508 cells, as release 2.0
+   * - :doc:`freeze-2`
+     - f4dd587 (change list of b6e96d1, release 2.0's dev build)
+     - release 2.1, second form: whole sign-off run (FAIL: 26 passed, open routing, slack, electrical; record without a row), own checks, views
+     - -272.4 (extracted)
+     - -10,860
+     - +6.5 (func, FF)
+     - 0
+     - 0 router violations; DRC passed; 3 corner-spacing markers at sign-off
+     - 12,508 cells, as release 2.0
+   * - :doc:`freeze-3`
+     - b6e96d1 (fresh clone, one make signoff)
+     - four releases: stopped by a full disk after 2 h 21 min; 1.0 and 2.0 SIGNOFF PASS, 2.0 equal to speed-4
+     - +30.5 (2.0, extracted)
+     - 0
+     - +7.6 (2.0, func, FF)
+     - 0
+     - 0 (2.0)
+     - as speed-4

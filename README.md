@@ -171,6 +171,47 @@ whose release 2.0 databases are byte for byte those of speed-3 (commit
 | coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.56% lines, 99.35% branches; 100% and 80%, the survivors of release 1.1, none in new RTL | speed-4 |
 | hand-off views | timing agrees with sign-off within 1 ps | every view loaded; every setup and hold figure equal to sign-off's to 0.1 ps in both modes at SS, TT and FF, and every damaged input rejected | speed-4 build, check-views |
 
+**Release 2.1, the counter freeze. Not signed off.** It adds CTRL bit 2,
+freeze_counters, which stops the nine counters (0x010 to 0x030) while it is 1
+and leaves STATUS as it was, and sets VERSION to 0x0102, as a metal-only
+change of release 2.0's final database: the same cells in the same places,
+spares, tie cells and fill included, with only wires and vias on M1 to M5
+changed. Its sign-off level is dit_tile_1g_eco
+(signoff/dit_tile_1g_eco.toml), with release 2.0's locked limits. The RTL is
+release 2.0's with release21/1_freeze.patch, synthesized as the equivalence
+reference in build/dit_tile_1g_eco; the bench is release 2.0's with
+release21/2_bench.patch. The layout change is the committed list
+release21/changes.txt (each spare used, each pin moved and why), applied to
+release 2.0's final database by `make r21-change` (release21/apply.py, which
+cuts the branch of each pin that leaves a net) and routed by `make r21-route`
+(release21/route.py), which holds every other net's wires as obstructions in
+a scratch session and splices the change's wiring back. The change is
+proved equal to the 2.1 RTL and passes DRC and LVS, but it cannot meet 1 GHz: no spare cell of release 2.0 lies
+within 70 um of the counters and the AXI block, so the freeze reaches the
+counters up to 272 ps late and the AXI nets that the change draws south break
+the slew limit (runs/freeze-1, runs/freeze-2). No cell is resized for it, as
+the plan requires; the misses stand in signoff/pending.
+
+![release 2.1 tile, change in magenta](runs/freeze-2.png)
+
+Release 2.1's figures, from freeze-2 (change list of b6e96d1, routed by the
+scripts of f4dd587, on the dev build of release 2.0, whose netlists and
+DEF equal speed-4's):
+
+| target | limit | measured, release 2.1 | run |
+|---|---|---|---|
+| timing | release 2.0's limits, every mode and corner | open: setup func SS -272.4 ps (freeze flop into counter 3's ripple; 88 endpoints, 10.86 ns in all; the sign-off run reads SIGNOFF FAIL, 26 passed, open routing, slack and electrical, and record without a row of its own); event registers into their counters -60.3 to -198.5 ps; TT and FF setup met; hold met in every mode and corner (func FF +6.5 ps) | freeze-2 |
+| slew | 320 ps | open: 36 pins over at SS, worst 424.7 ps, on the AXI-block nets that the change extends 90 to 135 um south (the AXI reset, read accept, address decode and s_axi_rdata[21]'s output) | freeze-2 |
+| frozen, from release 2.0's final database | ports, pins, pin order, outline and base layers kept; V5 to M9 held | passed | freeze-2 |
+| goals | cells added, removed, moved, resized 0; nets rerouted at most 61 | 0, 0, 0, 0; 61 of 61 | freeze-2 |
+| other nets | wiring kept exactly (DEF comparison, seen to fail once) | 68,138 nets unchanged; a moved via and a moved cell rejected | freeze-2, make r21-compare-def |
+| equivalence, bench | final netlist equal to the 2.1 RTL; bench passes | equiv, rtl and gatesim (24 of 24) passed; 16 bench items pass with the freeze runs, 12,304 and 22,624 cycles per sample at 6 PEs; coverage 99.56% of lines, 99.35% of branches; mutants 30 of 30 and 16 of 20, survivors all in release 2.0's logic | freeze-2 |
+| scan | 16 chains, one of 1,155 and the rest 1,154, flushed; shift hold at FF | chain 15 holds 1,155 flops through the freeze flop's scan mux, all 16 flushed; shift hold met | freeze-2, make r21-checks |
+| spares | used and left by kind and cluster | 26 used in 7 clusters, 689 left (integration notes) | freeze-2 |
+| VERSION | 0x0102 | minor bits 0 and 1 moved between their tie cells; equiv passed | freeze-2 |
+| DRC, LVS, routing | clean | DRC and LVS passed; routing open: three corner-spacing markers on M2 and M3 at pins that change nets took over, beside held wires | freeze-2 |
+| clocks, IR drop | clock-pin slew 60 ps at TT; 3% per rail | 49.9 ps; 1.36% at 88.06 mW (estimate) | freeze-2 |
+
 ## What is closed and what is open
 
 Closed, each in route-6 unless named:
@@ -243,8 +284,47 @@ Closed, each in route-6 unless named:
   dit_tile_eco and dit_tile_1g; own checks and check-views of all three
   passed; release 1.0 equal to route-6 inside it), in 3 h 12 min, and the
   `--release` runs of the three levels on that build pass (runs/speed-4).
+- Release 2.1's function and layout method (runs/freeze-1, runs/freeze-2):
+  the RTL patch changes only dit_counters, dit_regs and dit_tile (`make
+  r21-unchanged`); the change list applies to release 2.0's final database
+  with no cell added, moved, removed or resized, and sign-off's equiv proves
+  the changed netlist equal to the synthesized 2.1 RTL, which covers the
+  freeze gating on the counters' pins alone (review finding M4) and the read
+  term ANDed with the read accept (M3). The route holds every other net as
+  obstructions, and 68,138 nets outside the change list keep their wiring
+  exactly (`make r21-compare-def`, seen to fail on a moved via and a moved
+  cell). The freeze flop is a scan flop in chain 15 (1,155 flops) through a
+  spare AO22 and inverter, traced and flushed (`make r21-chains`, `make
+  r21-scan-shift`, each seen to fail in `make r21-splice-test`), and shift
+  hold is met (M1). frozen passes with the base layers and V5 to M9 held.
+- Release 2.0 is held to speed-4 (`make release-2-0-unchanged`, seen to fail
+  on one changed DEF byte and a missing netlist), and `make signoff` now takes
+  only SIGNOFF PASS for release 2.0; `make release-2-0-gate-fails` shows the
+  gate refusing a copy of 2.0's verdict log that reads OPEN.
 
 Open and known weaknesses:
+- Release 2.1 misses release 2.0's limits by metal alone and is not signed
+  off (signoff/pending): setup at func SS by up to 272.4 ps into the counters
+  and slew on 36 pins at SS, because no spare cell lies within 70 um of the
+  counters and the AXI block. release2/spares.tcl searched only the rows next
+  to each grid point in its list, in which the rows cut by the banks stand
+  side by side, so no cluster went into the channels between bank columns.
+  Two forms were routed and timed (freeze-1, freeze-2); a third was not
+  built, since the event registers' own round trip to the nearest spares
+  already misses by 60 to 198 ps. The plan leaves such a path recorded and
+  the release unsigned, with no cell resized.
+- One `make signoff` of all four releases from a fresh clone (b6e96d1) was
+  stopped after 2 h 21 min by a full disk (runs/freeze-3). Before it stopped,
+  releases 1.0 and 2.0 read SIGNOFF PASS, release 1.0 equalled route-6 and
+  release 2.0 speed-4; release 1.1's repair and release 2.1's checks could not
+  write their files. The whole run, its time and its final gate were not
+  completed.
+- The release 2.0 gate was seen to fail on a copy of its verdict log with the
+  last line changed to OPEN, not on a copy of the project whose dit_tile_1g
+  sign-off run reads OPEN.
+- The DEF comparison passes a non-default rule that only the ECO's DEF
+  declares when change nets alone use it (the double-width rule of the AXI
+  clock leaf); that allowance has no failing case of its own.
 - The verdict gate of `make signoff` was seen to fail on a copy whose
   dit_tile read SIGNOFF OPEN with a pending row, by the gate on that copy's
   sign-off run (gates-1), not within a whole `make signoff`.
@@ -308,7 +388,9 @@ self-test, checks the generated cases against the model, runs
 builds release 1.1's patched copy and runs
 `signoff run signoff/dit_tile_eco.toml --only lock,design,bench` on it,
 does the same for release 2.0's build folder with
-`signoff run signoff/dit_tile_1g.toml --only lock,design,bench`, takes the flow through placement with the floorplan and constraint checks,
+`signoff run signoff/dit_tile_1g.toml --only lock,design,bench` and for release
+2.1's with `signoff run signoff/dit_tile_1g_eco.toml --only lock,design,bench`
+(after `make r21-unchanged`), takes the flow through placement with the floorplan and constraint checks,
 and runs `signoff run --early` on the placed database.
 
 | command | what it does |
@@ -320,7 +402,7 @@ and runs `signoff run --early` on the placed database.
 | `make gds` | the whole flow: clock tree, shift-mode repair, global and detailed route, ECO stage, fill and GDS |
 | `make views` | the hand-off views into build/dit_tile/views/: GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, plain SDC per mode and corner |
 | `make own-checks` | the project's own checks, each with its failing case (below) |
-| `make signoff` | starts `make r2-signoff` for release 2.0 in the background (log in build/release2.log), then `make gds`, `make views`, the own checks, `signoff run signoff/dit_tile.toml --record`, `make release-1-0-unchanged`, `make check-views` and `make eco-signoff` for release 1.1; it fails unless releases 1.0 and 1.1 read SIGNOFF PASS and release 2.0 PASS or OPEN (`make signoff-verdict`, log in build/signoff/NAME.verdict.log) |
+| `make signoff` | starts `make r2-signoff` for release 2.0 and then `make r21-signoff` for release 2.1 in the background (logs in build/release2.log and build/release21.log), then `make gds`, `make views`, the own checks, `signoff run signoff/dit_tile.toml --record`, `make release-1-0-unchanged`, `make check-views` and `make eco-signoff` for release 1.1, and at the end `make release-2-0-unchanged`; it fails unless all four releases read SIGNOFF PASS (`make signoff-verdict`, log in build/signoff/NAME.verdict.log) |
 | `make release-1-0-unchanged` | after a build, compares release 1.0's 1_synth.v, 6_final.v, 6_final.def and 6_final.gds (dates zeroed, scripts/compare_gds.py) with route-6's digests in runs/route-6.sha256 (design review, finding S1); `make release-1-0-unchanged-fails` shows it failing |
 | `make eco-cones` | release 1.1: the patched copy in build/eco, its synthesis, and the registers that changed against release 1.0 |
 | `make eco-patch` | release 1.1: the patch on release 1.0's final database, placed, clocked and stitched |
@@ -335,6 +417,11 @@ and runs `signoff run --early` on the placed database.
 | `make r2-checks` | release 2.0's own checks: scan shift simulation, chain tracer and floorplan, clock gating, Vt mix against 10% and the four-state run |
 | `make r2-classes` | release 2.0: worst setup path by class at SS on a stage's database (R2_STAGE=5_place, 6_1_cts or 6_final) |
 | `make r2-leakage` | leakage at SS of release 2.0 against release 1.1 |
+| `make r21-gds` | release 2.1: the build folder build/dit_tile_1g_eco (release21/copy.sh) and the synthesized 2.1 RTL, then the change list applied to release 2.0's final database (`make r21-change`), its route with every other net held (`make r21-route`), the final views and the GDS |
+| `make r21-signoff` | release 2.1: views, `make r21-checks`, `signoff run signoff/dit_tile_1g_eco.toml --record`, which must read SIGNOFF PASS, and `make check-views` in the build folder |
+| `make r21-checks` | release 2.1's own checks: shift simulation and chain tracer with the spliced freeze flop, the DEF comparison of the nets outside the change list with its failing cases, the patched modules, the two clock leaves before and after, clock gating, Vt mix and the four-state run |
+| `make release-2-0-unchanged` | compares release 2.0's outputs with speed-4's digests (runs/speed-4.sha256); `make release-2-0-unchanged-fails` and `make release-2-0-gate-fails` show the comparison and the PASS-only gate failing |
+| `make r21-picture` | the layout picture of release 2.1 with the used spares and the change's wires in magenta |
 | `make r2-repair-trial` | release 2.0: the post-route repair on a scratch copy of the routed build folder with the hold target raised to 16 ps, so that its delay cells are routed and timed, with a picture (a trial, not part of `make signoff`) |
 
 One `make signoff` from a fresh clone rebuilds every result from the
@@ -368,7 +455,8 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
 | constraints/ | SDC for the func and shift modes |
 | flow/ | one Tcl script per flow stage, the hand-off views, and the settings by stage |
 | scripts/ | CI steps, the bench runner and the project's own checks |
-| signoff/ | the sign-off configurations of release 1.0 (dit_tile), release 1.1 (dit_tile_eco) and release 2.0 (dit_tile_1g), and the specification's locked limits |
+| signoff/ | the sign-off configurations of release 1.0 (dit_tile), release 1.1 (dit_tile_eco), release 2.0 (dit_tile_1g) and release 2.1 (dit_tile_1g_eco), and the specification's locked limits |
 | eco/ | release 1.1: the RTL and test patches, the patch terms and the ECO scripts |
 | release2/ | release 2.0: the timing patch, settings, func SDC, the build folder's copy script, the spare-cell and scan-hop hold stages, and the make rules |
+| release21/ | release 2.1: the RTL and bench patches, the change list, its apply, route and finish stages, the DEF comparison, the checks and the make rules |
 | runs/ | the run table and a record of each run that decided something |
