@@ -198,6 +198,12 @@ and the four-state run passed. The clock leaves::
    clknet_2_2__leaf_axi_clock 16 -> 17, 453.25 -> 456.74, 454.82 -> 472.54 (+17.72), 15.51 -> 54.31
    clknet_leaf_309_clk_regs 3 -> 2, 449.11 -> 451.89, 449.40 -> 451.92 (+2.52), 15.20 -> 12.65
 
+The hand-off views were built by ``make r21-views`` and loaded back by
+check-views in the build folder against this sign-off run: every view loaded,
+the timing of the views agreed with sign-off's figures within the 1 ps bar,
+and check-views-fails rejected every damaged input. These steps of ``make
+r21-signoff`` were run one by one, not by that target in one call.
+
 Cause and what is left
 ----------------------
 

@@ -211,6 +211,7 @@ DEF equal speed-4's):
 | VERSION | 0x0102 | minor bits 0 and 1 moved between their tie cells; equiv passed | freeze-2 |
 | DRC, LVS, routing | clean | DRC and LVS passed; routing open: three corner-spacing markers on M2 and M3 at pins that change nets took over, beside held wires | freeze-2 |
 | clocks, IR drop | clock-pin slew 60 ps at TT; 3% per rail | 49.9 ps; 1.36% at 88.06 mW (estimate) | freeze-2 |
+| hand-off views | loaded back, timing agrees with sign-off | check-views and check-views-fails passed | freeze-2 build |
 
 ## What is closed and what is open
 
