@@ -100,22 +100,21 @@ gds: finish
 
 # Sign-off runs even when a project check fails, and either failure fails the target.
 # The hand-off views are built first and loaded back against the sign-off figures after it.
-# Release 1.0 (dit_tile) is built and signed off first, then release 1.1 (dit_tile_eco) as the
-# functional ECO on its routed database (eco/eco.mk). Release 2.0 (dit_tile_1g, release2/release2.mk)
-# is built and signed off beside them, each flow at its pinned thread counts, and release 2.1
-# (dit_tile_1g_eco, release21/release21.mk) follows as the metal-only change of 2.0's final database;
-# their logs are printed at the end. Every release must read SIGNOFF PASS, and release 2.0's outputs
-# must equal those of its build of record.
+# Release 1.0 (dit_tile) is built and signed off here, and release 2.2 (dit_tile_1g_r22,
+# release22/release22.mk), a new layout that takes 1.0's pins, is built and signed off beside it
+# once 1.0's floorplan exists, each flow at its pinned thread counts; 2.2's log is printed at the
+# end. Both releases must read SIGNOFF PASS. Releases 1.1, 2.0 and 2.1 are built at the commit that
+# the README names.
 SIGNOFF_FLAGS ?= --record
-RELEASE_2_LOG := build/release2.log
-RELEASE_2_STATUS := build/release2.status
-RELEASE_21_LOG := build/release21.log
+RELEASE_22_LOG := build/release22.log
+RELEASE_22_STATUS := build/release22.status
 
 signoff:
 	@mkdir -p build
 	@failed=""; \
-	( $(MAKE) --no-print-directory r2-signoff > $(RELEASE_2_LOG) 2>&1; echo $$? > $(RELEASE_2_STATUS); \
-	  $(MAKE) --no-print-directory r21-signoff > $(RELEASE_21_LOG) 2>&1 ) & releases2=$$!; \
+	$(MAKE) --no-print-directory floorplan || { echo "signoff: FAILED: release 1.0 floorplan"; exit 1; }; \
+	rm -f $(RELEASE_22_STATUS); \
+	( $(MAKE) --no-print-directory r22-signoff > $(RELEASE_22_LOG) 2>&1; echo $$? > $(RELEASE_22_STATUS) ) & release22=$$!; \
 	if $(MAKE) --no-print-directory gds; then \
 	  $(MAKE) --no-print-directory views || failed="$$failed views"; \
 	  for target in $(SIGNOFF_CHECKS); do \
@@ -124,16 +123,13 @@ signoff:
 	  $(MAKE) --no-print-directory signoff-verdict SIGNOFF_NAME=$(DESIGN) || failed="$$failed sign-off"; \
 	  $(MAKE) --no-print-directory release-1-0-unchanged release-1-0-unchanged-fails || failed="$$failed release-1.0-unchanged"; \
 	  $(MAKE) --no-print-directory check-views check-views-fails || failed="$$failed check-views"; \
-	  $(MAKE) --no-print-directory eco-signoff || failed="$$failed release-1.1"; \
 	else \
 	  failed="$$failed flow"; \
 	fi; \
-	wait $$releases2 || failed="$$failed release-2.1"; \
-	echo "signoff: release 2.0, from $(RELEASE_2_LOG)"; cat $(RELEASE_2_LOG); \
-	test "$$(cat $(RELEASE_2_STATUS) 2>/dev/null)" = 0 || failed="$$failed release-2.0"; \
-	bash scripts/signoff_verdict.sh $(R2_DESIGN) build/signoff/$(R2_DESIGN).verdict.log PASS || failed="$$failed release-2.0-released"; \
-	$(MAKE) --no-print-directory release-2-0-unchanged release-2-0-unchanged-fails release-2-0-gate-fails || failed="$$failed release-2.0-unchanged"; \
-	echo "signoff: release 2.1, from $(RELEASE_21_LOG)"; cat $(RELEASE_21_LOG); \
+	wait $$release22; \
+	echo "signoff: release 2.2, from $(RELEASE_22_LOG)"; cat $(RELEASE_22_LOG); \
+	test "$$(cat $(RELEASE_22_STATUS) 2>/dev/null)" = 0 || failed="$$failed release-2.2"; \
+	bash scripts/signoff_verdict.sh $(R22_DESIGN) build/signoff/$(R22_DESIGN).verdict.log PASS || failed="$$failed release-2.2-released"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: passed"
 
@@ -155,6 +151,7 @@ include eco/eco.mk
 include release2/release2.mk
 include release21/release21.mk
 include release21/checks.mk
+include release22/release22.mk
 
 # --------------------------------------------------------------------------
 # Flow checks

@@ -111,8 +111,9 @@ with seeds 3 and 6. A row is closed when its covering run passes.
        starts. The gradient of T1 then pairs with S2, and four held inference
        samples can deadlock a host that waits for two training outputs.
      - high
-     - The bit is latched into the slot at the sample's first ingest beat. A
-       later write or an AXI reset does not change a filling or queued slot.
+     - The bit is the one that the sample's first beat took at the port, and
+       it is latched into the slot with that beat. A later write or an AXI
+       reset does not change a filling or queued slot.
      - keep
    * - R10
      - Band 0 arrives, the backward job starts, and grad_in then stalls for
@@ -144,8 +145,8 @@ with seeds 3 and 6. A row is closed when its covering run passes.
      - A missing gradient ``_last`` discards two gradients but releases only
        one held sample, so every later gradient pairs with the wrong sample.
      - high
-     - For *n* discarded beats, max(1, floor(*n*/39)) held samples are
-       released, oldest first.
+     - For *n* discarded beats, H and then the oldest held samples that have
+       no gradient yet are released, max(1, floor(*n*/39)) in all.
      - framing
    * - S4
      - A gradient can fail framing after its backward job has already sent

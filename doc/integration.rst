@@ -596,6 +596,19 @@ included. Tile wires on M6 and above may cross it. In route-6 the VDD and VSS
 straps cross it on M6 to M9 (four M6 straps and one strap each on M7, M8 and
 M9 for each net).
 
+From release 2.2 the keep-out is open to the south edge. A channel of the
+keep-out's width, from (76.707, 0.000) to (96.707, 10.000) um, holds no cells
+and no tile wires on M1 to M5, power included, so you route the monitor's
+wires into the keep-out on M1 to M5 from outside the tile's south edge. No
+pin of the tile lies in the channel (the scan pins on the south edge start at
+x = 116.7 um). The abstract leaves the keep-out and the channel open on M1 to
+M5 as one rectangle, from (76.707, 0.000) to (96.707, 30.000) um, and its
+check fails a view that obstructs any part of it. M6 and M7 stay covered over
+the whole tile, the keep-out included, because the tile's straps and wires
+cross it there, and M8 and M9 carry power only. In releases 1.0 to 2.1 the
+south strip holds cells and wires, so no monitor wire can reach the keep-out
+from the abstract.
+
 Scan
 ----
 

@@ -231,9 +231,14 @@ bottom MLP.
      - beat 38
    * - gradient out
      - 256
-     - *b* = 24\ *R* + 3\ *q* + *k* for *R* < 10, *k* < 3, and
+     - *b* = 8 PE_ROWS *R* + rows(*R*) *q* + *k* for
+       *k* < rows(*R*) = min(PE_ROWS, 32 - PE_ROWS *R*):
+       E[PE_ROWS *R* + *k*][16\ *q* .. 16\ *q*\ +15].
+       At PE_ROWS 3 this is
+       *b* = 24\ *R* + 3\ *q* + *k* for *R* < 10, *k* < 3, and
        *b* = 240 + 2\ *q* + *k* for *R* = 10, *k* < 2:
-       E[3\ *R*\ +\ *k*][16\ *q* .. 16\ *q*\ +15]
+       E[3\ *R*\ +\ *k*][16\ *q* .. 16\ *q*\ +15].
+       At PE_ROWS 4 it is *b* = 32\ *R* + 4\ *q* + *k*
      - beat 255
 
 The triangle list holds the 496 strictly upper-triangle entries (*a* < *b*) of a
@@ -290,7 +295,8 @@ gradients G[*a*][*b*] of those entries.
 Row 1 of the triangle thus begins in the last lane of beat 9, and rows do not
 align with beats.
 
-The gradient output is sent by row blocks of three features, *R* = 0 to 10,
+At PE_ROWS 3 the gradient output is sent by row blocks of three features,
+*R* = 0 to 10,
 and within a row block by 16-element chunks *q* = 0 to 7, one beat per feature
 of the row block. Row block 10 holds features 30 and 31 only, so a sample is
 10 x 24 + 16 = 256 beats. Beat 0 carries E[0][0..15], beat 1 carries
@@ -409,9 +415,12 @@ any time. The tile's ready does not depend on valid, and its valid does not
 depend on ready. An output holds valid, data and ``_last`` stable until the
 beat is taken.
 
-emb_in_ready is low while no slot is free and no sample is filling, while
-core_reset_seen is 1 and during a core reset. grad_in_ready is low during a
-core reset and while the unpacker cannot take the next beat. The unpacker takes
+emb_in_ready is low while core_reset_seen is 1, during a core reset, and
+while no slot is free, no sample is filling and the skid buffer is full. After
+the last free slot is taken, the skid buffer may take up to two beats of the
+next sample, and they wait there until a slot frees. grad_in_ready is low
+during a core reset and while the skid buffer is full because the unpacker
+cannot take the next beat. The unpacker takes
 the dense beats of the next gradient once the running backward job has finished
 row block 0, and its first band once the current gradient's last band is in the
 gradient matrix. The packer and gradient output lose no data when their sink
@@ -429,13 +438,16 @@ slot is freed. The tile holds at most four samples in all (filling, ready,
 computing or held).
 
 A gradient belongs to the oldest held sample that has no gradient yet. This is
-decided when the gradient's first beat reaches the unpacker. Gradient outputs
+decided when the gradient's first beat reaches the unpacker, which happens once
+every earlier grad_in beat has been taken by it. If no held sample lacks a
+gradient then, or core_reset_seen is 1, the gradient is an orphan and is taken
+at once, even if a sample becomes held while the beat waited behind earlier
+beats. Gradient outputs
 leave in the order of their gradients. The first beat of a sample's gradient
 output is not sent until the final beat of its gradient input has been
 transferred with a correct ``_last``.
 
-A gradient that arrives when no held sample is waiting for one, or while
-core_reset_seen is 1, is an orphan. Its beats are taken and dropped up to and
+The beats of an orphan gradient are taken and dropped up to and
 including its ``_last`` beat, ORPHAN_GRADIENTS is incremented, orphan_gradient
 is set, and no output is produced.
 
@@ -477,15 +489,19 @@ next beat is taken as beat 0 of a new sample or gradient.
    * - beat 38 without ``_last``
      - The gradient is discarded with every following beat up to and including
        the next beat with ``_last``. With *n* the total number of discarded
-       beats (39 plus those up to and including that ``_last``), the oldest
-       max(1, floor(*n*/39)) held samples are released, never more than are
-       held. GRAD_FRAMING_ERRORS is incremented once and grad_framing_error is
+       beats (39 plus those up to and including that ``_last``), H and then
+       the oldest held samples that have no gradient yet are released,
+       max(1, floor(*n*/39)) in all, never more than are held.
+       GRAD_FRAMING_ERRORS is incremented once and grad_framing_error is
        set.
 
 For example, if the ``_last`` of gradient 1 is lost and gradient 2 is correct,
 78 beats are discarded and two held samples are released, so gradient 3 pairs
 with the sample it belongs to. A backward job whose gradient fails framing is
 aborted even if it has finished computing, and none of its output is sent.
+The output of an earlier gradient is not affected. It leaves whole and in
+order, however long its sink stalls and however many later gradients fail
+meanwhile.
 
 AXI4-Lite
 ---------
@@ -511,7 +527,9 @@ ignored. Responses are OKAY (0) and SLVERR (2).
        byte 0, the STATUS clear bits in byte 2 and the COUNTER_CLEAR bit in
        byte 0.
 
-A write takes effect at the edge that accepts it. A read issued after the
+A CTRL write takes effect at the edge that accepts it, and section Requests
+that meet gives when a clear written to STATUS or COUNTER_CLEAR acts. A read
+issued after the
 write's response returns the new value, in the core-domain registers too. A
 read of any offset not listed below (0x038 and above) returns 0 with SLVERR,
 and a write there returns SLVERR and has no effect. A write to a read-only
@@ -560,7 +578,11 @@ register returns OKAY and has no effect.
      - BUSY_CYCLES
      - RO
      - 0
-     - core cycles with a job active
+     - core cycles with a job active. A job is active from the clk edge after
+       the sequencer chooses it to the edge after its last step, which covers
+       its 15 prefill cycles, its steps and any waits at block boundaries
+       (12,303 of the 12,304 cycles of a forward sample back to back at
+       6 PEs)
    * - 0x01C
      - STALL_CYCLES
      - RO
@@ -596,8 +618,8 @@ register returns OKAY and has no effect.
      - VERSION
      - RO
      - constant
-     - [15:8] major version (1), [7:0] minor version (2), other bits 0
-       (value 0x0000_0102)
+     - [15:8] major version (1), [7:0] minor version (3), other bits 0
+       (value 0x0000_0103)
 
 PACK_STALL_CYCLES and GRAD_STALL_CYCLES split STALL_CYCLES by output stream.
 A cycle in which both streams stall adds 1 to each of the three counters. The
@@ -617,7 +639,10 @@ apart.
 
 CTRL.freeze_counters was added in release 2.1, whose VERSION reads
 0x0000_0102. Releases 1.1 and 2.0 read 0x0000_0101, ignore bit 2 of a CTRL
-write and read it as 0.
+write and read it as 0. Release 2.2 reads 0x0000_0103. It has release 2.1's
+registers, and its gradient output keeps an earlier gradient's output whole
+when a later gradient fails framing (section Framing), which releases 1.0 to
+2.1 do not.
 
 .. list-table:: STATUS fields
    :header-rows: 1
@@ -672,7 +697,7 @@ write and read it as 0.
      - array_busy
      - RO
      - 0
-     - a job is active
+     - a job is active, as defined in the BUSY_CYCLES row
 
 Other STATUS bits read 0. Counters are 32 bits wide and wrap. Counters and
 STATUS flags are core-domain registers and are reset by rst_n only. CTRL is an
@@ -799,7 +824,10 @@ ends with an early ``_last``, which is a framing error that discards it, so at
 most one sample is lost on each input stream.
 
 The AXI domain carries on through a core reset. CTRL keeps its value, and a
-read of a core register returns its reset value. Power-up is a core reset, so
+read of a core register returns its reset value. A write to STATUS or
+COUNTER_CLEAR accepted while the core is in reset may be lost or may act just
+after the reset ends, so write these registers once the core has left reset.
+Power-up is a core reset, so
 core_reset_seen is 1 after power-up and you must clear it before streaming.
 
 **AXI reset alone.** The slave drops any transaction in progress without a
@@ -841,8 +869,10 @@ Requests that meet
      - enable is sampled only at the start of a job, with the value that CTRL
        held before that edge. A running job is not affected by a later write.
    * - W1C or COUNTER_CLEAR write and an event in the same core cycle
-     - The clear acts in the two core cycles after the axi_clk edge that
-       accepts the write. An event in either of those cycles is lost.
+     - The clear holds the counters, or the flag, at 0 on the two clk edges
+       after the edge C that accepts the write. Events sampled on edges C and
+       C+1 are therefore lost, and one sampled on edge C+2 counts. This holds
+       for every counter and flag.
    * - CTRL write of freeze_counters and a counter event in the same core
        cycle
      - An event sampled on the clk edge that accepts the write follows the

@@ -195,7 +195,11 @@ always have priority over its writes.
 0). A reorder group holds 3 features x 16 elements, collects four blocks and
 sends them as three beats, one per feature (two in the last row block). The
 first beat of a sample is held back until its gradient's last beat has been
-taken with a correct ``_last``.
+taken with a correct ``_last``. When a backward job is aborted, only the
+blocks and groups of that job are dropped, and only if it has started a block.
+Every block carries a one-bit job tag, and after such an abort the next job
+takes the aborted job's tag again, so a group of an earlier job that still
+waits at a stalled sink always has the other tag and is sent whole.
 
 Slot ring and job selection
 ---------------------------
@@ -204,8 +208,10 @@ The four slots form a ring. A slot is free, filling, ready, forward, held or
 backward (STATUS encodings 0 to 5).
 
 #. Ingest takes the lowest-numbered free slot when it accepts the first beat of
-   a sample, latches the sample's keep bit from CTRL.keep_features on that
-   edge, and writes one beat per cycle.
+   a sample, latches the keep bit that the beat took at the port (Dhahran-DIT
+   interface document, section Sample order and pairing), and writes one beat
+   per cycle. For a sample whose first beat waited in the skid buffer, the
+   port edge is earlier than the edge on which ingest accepts the beat.
 #. A sample that completes with ``_last`` on beat 255 becomes ready and joins
    the ready queue, oldest first.
 #. When the last step of a forward job has been issued, the slot becomes held
@@ -217,11 +223,12 @@ The sequencer starts a job when the array is idle, the gap after the previous
 job has elapsed and CTRL.enable is 1. It takes, in this order of preference:
 
 #. the backward job of the oldest held sample whose gradient has begun to
-   arrive (a beat has been taken by the unpacker, or the first beat waits at
-   its input),
+   arrive,
 #. the forward job of the oldest ready sample.
 
-Otherwise it checks again in the next cycle. Preferring a backward job whose
+Otherwise it checks again in the next cycle. A gradient has begun to arrive
+from the clk edge after its first beat is transferred on grad_in, once no beat
+of an earlier gradient still waits in the tile. Preferring a backward job whose
 gradient has only begun to arrive, rather than one whose band 0 is written,
 keeps a ready forward job from taking its turn during the band 0 writes. A
 backward job starts row block *R* only once the bands of its own gradient that
@@ -454,11 +461,11 @@ CTRL reads as {29'd0, freeze_counters, keep_features, enable}. The read data
 register loads only on the edge that accepts a read, so a response that waits
 for rready does not change when CTRL changes.
 
-VERSION reads 0x0000_0102. Each VERSION bit has its own kit tie cell, and
-release 2.1 turns minor bit 0 into a TIELO cell (``u_minor_bit0_tielo``) and
-bit 1 into a TIEHI cell (``u_minor_bit1_tiehi``). Release 2.1 is built as a
-metal-only change of release 2.0's layout, and the synthesized 2.1 RTL is its
-reference for equivalence.
+VERSION reads 0x0000_0103. Each VERSION bit has its own kit tie cell, and
+minor bits 0 and 1 are TIEHI cells (``u_minor_bit0_tiehi``,
+``u_minor_bit1_tiehi``). Release 2.1 read 0x0000_0102 and was built as a
+metal-only change of release 2.0's layout. Release 2.2 is a new layout of
+release 2.1's RTL with the gradient-output mend.
 
 Test
 ----
@@ -853,6 +860,16 @@ fills it to 52% within one point.
        that only these three modules differ from release 2.0. Synthesis of
        the patched sources adds exactly one flop
        (``ctrl_freeze_counters_reg``), and the tie cells keep their count
+   * - ``dit_grad_out``, ``dit_regs``
+     - release 2.2: an aborted backward job drops results only if it has
+       started a block, and then only its own (section Output and gradient
+       units). VERSION reads 0x0000_0103
+     - the drop followed the tag of the newest job that had started a block,
+       which repeats every second job, so the abort of a later gradient could
+       clear an earlier output that waited at a stalled sink
+     - a new layout at 1 GHz (release22/), with release 2.1's sources and
+       2.2's patch as the RTL. ``make r22-unchanged`` shows that only these
+       two modules differ from release 2.1
 
 Open points
 -----------

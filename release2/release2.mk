@@ -1,8 +1,12 @@
 # Release 2.0, the 1 GHz speed grade, built in its own folder from release 1.0's stage scripts
 
-R2_DESIGN := dit_tile_1g
+# Release 2.2 builds by these rules in a folder of its own, with its copy script (release22/release22.mk)
+R2_DESIGN ?= dit_tile_1g
 R2_BUILD  := build/$(R2_DESIGN)
-R2_COPY_INPUTS := release2/copy.sh $(wildcard release2/*.patch) release2/settings.tcl release2/dit_tile.func.sdc \
+R2_COPY_SCRIPT ?= release2/copy.sh
+R2_EXTRA_INPUTS ?=
+R2_FLOORPLAN_INPUTS ?=
+R2_COPY_INPUTS := $(R2_COPY_SCRIPT) $(R2_EXTRA_INPUTS) release2/copy.sh $(wildcard release2/*.patch) release2/settings.tcl release2/dit_tile.func.sdc \
   $(ECO_PATCHES) $(DESIGN_JSON) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv model/*.py) \
   $(wildcard flow/*.tcl flow/*.py flow/*.mk scripts/*) eco/repair.sh eco/repair.tcl eco/route.tcl release2/route.tcl \
   constraints/dit_tile.shift.sdc constraints/dit_tile.boundary.sdc
@@ -32,14 +36,14 @@ endef
 
 # Sources, scripts, settings and SDC
 r2-copy:
-	$(call run_r2_stage,0_copy,$(R2_BUILD)/design.json,$(R2_COPY_INPUTS),R2_COPY=$(R2_BUILD) bash $(R2_HERE)/release2/copy.sh)
+	$(call run_r2_stage,0_copy,$(R2_BUILD)/design.json,$(R2_COPY_INPUTS),R2_COPY=$(R2_BUILD) bash $(R2_HERE)/$(R2_COPY_SCRIPT))
 
 r2-synth: r2-copy
 	$(call run_r2_stage,1_synth,$(R2_BUILD)/1_synth.v,$(R2_BUILD)/flow.json $(shell find $(R2_BUILD)/rtl -name '*.sv' 2>/dev/null) $(R2_BUILD)/flow/synth.tcl $(R2_COMMON),\
 	  DESIGN_JSON=flow.json $(YOSYS) -c flow/synth.tcl)
 
 r2-floorplan: r2-synth
-	$(call run_r2_stage,2_floorplan,$(R2_BUILD)/2_floorplan.odb,$(R2_BUILD)/1_synth.v $(R2_BUILD)/flow/floorplan.tcl $(R2_COMMON) $(R2_SDC_FUNC),$(R2_OPENROAD) flow/floorplan.tcl)
+	$(call run_r2_stage,2_floorplan,$(R2_BUILD)/2_floorplan.odb,$(R2_BUILD)/1_synth.v $(R2_BUILD)/flow/floorplan.tcl $(R2_COMMON) $(R2_SDC_FUNC) $(R2_FLOORPLAN_INPUTS),$(R2_OPENROAD) flow/floorplan.tcl)
 
 r2-scan: r2-floorplan
 	$(call run_r2_stage,3_scan,$(R2_BUILD)/3_scan.odb,$(R2_BUILD)/2_floorplan.odb $(R2_BUILD)/1_synth.syncs $(R2_BUILD)/flow/scan.tcl $(R2_COMMON),$(R2_OPENROAD) flow/scan.tcl)
@@ -103,7 +107,7 @@ r2-repair-trial: r2-route
 # Own checks of release 2.0
 # --------------------------------------------------------------------------
 
-R2_CHECKS := build/checks_1g
+R2_CHECKS ?= build/checks_1g
 R2_FINAL_DB := $(R2_BUILD)/6_final.odb
 R2_SLVT_LIMIT ?= 10
 
@@ -115,7 +119,7 @@ r2-checks:
 	SCAN_DB=$(R2_FINAL_DB) SCAN_CHAINS=$(R2_BUILD)/scan_chains.txt SCAN_WORK=$(R2_CHECKS)/scan bash scripts/scan_shift_sim.sh \
 	  > $(R2_CHECKS)/scan_shift.log 2>&1 || failed="$$failed scan-shift-sim"; \
 	grep -E "scan_shift_sim: (PASS|FAIL)" $(R2_CHECKS)/scan_shift.log | tail -n 3; \
-	FLOW_BUILD_DIR=$(R2_BUILD) CHECK_STAGE=routed CHECK_DB=$(R2_FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl \
+	FLOW_BUILD_DIR=$(R2_BUILD) CHECK_STAGE=routed CHECK_DB=$(R2_FINAL_DB) $(OPENROAD) $(R2_BUILD)/scripts/check_floorplan.tcl \
 	  > $(R2_CHECKS)/floorplan.log 2>&1 || failed="$$failed floorplan-and-chains"; \
 	grep -E "check_floorplan: (FAIL|chain|[0-9]+ passed)" $(R2_CHECKS)/floorplan.log; \
 	CHECK_DB=$(R2_FINAL_DB) $(OPENROAD) scripts/check_clock_gating.tcl > $(R2_CHECKS)/clock_gating.log 2>&1 || failed="$$failed clock-gating"; \

@@ -39,18 +39,17 @@ step "model self-test" python3 model/test_dit_model.py
 step "generated cases match the model" python3 model/make_cases.py --check
 step "signoff lock, design, bench, coverage, mutants" signoff_partial build/ci/signoff_function.log \
     signoff run signoff/dit_tile.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_function
-step "release 1.1 patched copy" make --no-print-directory eco-unchanged
-step "signoff lock, design, bench of release 1.1" signoff_partial build/ci/signoff_eco.log \
-    signoff run signoff/dit_tile_eco.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_eco
-step "release 2.0 build folder" make --no-print-directory r2-copy
-step "signoff lock, design, bench of release 2.0" signoff_partial build/ci/signoff_1g.log \
-    signoff run signoff/dit_tile_1g.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_1g
-step "release 2.1 build folder and its patched modules" make --no-print-directory r21-unchanged
-step "signoff lock, design, bench of release 2.1" signoff_partial build/ci/signoff_1g_eco.log \
-    signoff run signoff/dit_tile_1g_eco.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_1g_eco
 step "flow through global placement and its checks" make --no-print-directory ci-flow
 step "signoff early on the placed database" signoff_partial build/ci/signoff_early.log \
     signoff run signoff/dit_tile.toml --early build/dit_tile/5_place.odb -j "$jobs"
+step "release 2.2 build folder and its patched modules" make --no-print-directory r22-unchanged
+step "signoff lock, design, bench of release 2.2" signoff_partial build/ci/signoff_1g_r22.log \
+    signoff run signoff/dit_tile_1g_r22.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_1g_r22
+step "release 2.2 abort tests at PE_ROWS 4" make --no-print-directory r22-bench-rows
+step "release 2.2 abort tests fail without the mend" make --no-print-directory r22-bench-fails
+step "release 2.2 flow through global placement and its checks" make --no-print-directory r22-check-placed
+step "signoff early on release 2.2's placed database" signoff_partial build/ci/signoff_early_1g_r22.log \
+    signoff run signoff/dit_tile_1g_r22.toml --early build/dit_tile_1g_r22/5_place.odb -j "$jobs" --out build/signoff/ci_early_1g_r22
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"
