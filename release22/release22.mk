@@ -59,3 +59,31 @@ r22-bench-fails:
 	    { echo "r22-bench-fails: FAILED, $$name passed or did not run at PE_ROWS $$rows without the mend"; exit 1; }; \
 	done; \
 	echo "r22-bench-fails: passed, every case fails without the mend"
+
+# Capture hold at the read-data D pins under 2.2's shift SDC, on release 1.0's final database and
+# on 2.2's, each with its flow extraction; release 1.0's shift SDC, which drops these checks, must fail
+.PHONY: r22-capture-hold
+r22-capture-hold:
+	@mkdir -p build/checks_1g_r22
+	@for build in $(BUILD) $(R22_BUILD); do \
+	  for corner in SS TT FF; do \
+	    CAPTURE_DB=$$build/6_final.odb CAPTURE_SPEF=$$build/6_final.spef CAPTURE_SDC=$(R22_BUILD)/constraints/dit_tile.shift.sdc \
+	      CAPTURE_CORNER=$$corner $(OPENROAD) release22/capture_hold.tcl > build/checks_1g_r22/capture_$$(basename $$build)_$$corner.log 2>&1 || \
+	      { grep "capture_hold" build/checks_1g_r22/capture_$$(basename $$build)_$$corner.log; echo "r22-capture-hold: FAILED"; exit 1; }; \
+	    echo "$$(basename $$build): $$(grep '^capture_hold:' build/checks_1g_r22/capture_$$(basename $$build)_$$corner.log)"; \
+	  done; \
+	done
+	@if CAPTURE_DB=$(BUILD)/6_final.odb CAPTURE_SPEF=$(BUILD)/6_final.spef CAPTURE_SDC=constraints/dit_tile.shift.sdc CAPTURE_CORNER=SS \
+	  $(OPENROAD) release22/capture_hold.tcl > build/checks_1g_r22/capture_untimed.log 2>&1; then \
+	  echo "r22-capture-hold: FAILED, release 1.0's shift SDC passed"; exit 1; fi
+	@grep "^capture_hold: FAIL no hold check" build/checks_1g_r22/capture_untimed.log
+	@echo "r22-capture-hold: passed"
+
+# The layout picture of release 2.2, with the keep-out and its channel
+.PHONY: r22-picture
+r22-picture:
+	@mkdir -p build/checks_1g_r22
+	@PICTURE_DB=$(R22_BUILD)/6_final.odb PICTURE_SHAPES=build/checks_1g_r22/picture.shapes $(OPENROAD) scripts/layout_picture.tcl > build/checks_1g_r22/picture.log 2>&1 && \
+	  $(PYTHON_EXE) scripts/layout_picture.py build/checks_1g_r22/picture.shapes build/checks_1g_r22/picture.png >> build/checks_1g_r22/picture.log 2>&1 || \
+	  { tail -n 5 build/checks_1g_r22/picture.log; echo "r22-picture: FAILED"; exit 1; }
+	@grep -E "^layout_picture:" build/checks_1g_r22/picture.log
