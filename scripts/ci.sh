@@ -33,23 +33,62 @@ signoff_partial() {
     [ "$status" -eq 0 ] && grep -q "^SIGNOFF PARTIAL" "$log"
 }
 
+# Start a step in the background, with its output in build/ci/NAME.log
+started=()
+start_step() {
+    local name="$1"
+    shift
+    local log="build/ci/${name// /_}.log"
+    echo "ci: ${name} started, log in ${log}"
+    ( local start=$SECONDS; "$@" > "$log" 2>&1; echo "$? $((SECONDS - start))" > "$log.status" ) &
+    started+=("$name")
+}
+
+# Wait for the background steps and count them
+finish_steps() {
+    wait
+    local name log status seconds
+    for name in "${started[@]}"; do
+        log="build/ci/${name// /_}.log"
+        read -r status seconds < "$log.status" 2>/dev/null || { status=1; seconds=0; }
+        tail -n 8 "$log"
+        if [ "$status" -eq 0 ]; then
+            passed=$((passed + 1))
+            echo "ci: ${name} passed in ${seconds} s"
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "ci: ${name} FAILED after ${seconds} s"
+        fi
+    done
+    started=()
+}
+
 mkdir -p build/ci
 
 step "model self-test" python3 model/test_dit_model.py
 step "generated cases match the model" python3 model/make_cases.py --check
+
+# Both flows run beside the bench steps. Release 2.2 takes release 1.0's pins, so 1.0's
+# floorplan comes first.
+step "release 1.0 floorplan" make --no-print-directory floorplan
+start_step "flow through global placement and its checks" make --no-print-directory ci-flow
+start_step "release 2.2 flow through global placement and its checks" make --no-print-directory r22-check-placed
+
 step "signoff lock, design, bench, coverage, mutants" signoff_partial build/ci/signoff_function.log \
     signoff run signoff/dit_tile.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_function
-step "flow through global placement and its checks" make --no-print-directory ci-flow
-step "signoff early on the placed database" signoff_partial build/ci/signoff_early.log \
-    signoff run signoff/dit_tile.toml --early build/dit_tile/5_place.odb -j "$jobs"
 step "release 2.2 build folder and its patched modules" make --no-print-directory r22-unchanged
 step "signoff lock, design, bench of release 2.2" signoff_partial build/ci/signoff_1g_r22.log \
     signoff run signoff/dit_tile_1g_r22.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_1g_r22
 step "release 2.2 abort tests at PE_ROWS 4" make --no-print-directory r22-bench-rows
 step "release 2.2 abort tests fail without the mend" make --no-print-directory r22-bench-fails
-step "release 2.2 flow through global placement and its checks" make --no-print-directory r22-check-placed
-step "signoff early on release 2.2's placed database" signoff_partial build/ci/signoff_early_1g_r22.log \
-    signoff run signoff/dit_tile_1g_r22.toml --early build/dit_tile_1g_r22/5_place.odb -j "$jobs" --out build/signoff/ci_early_1g_r22
+finish_steps
+
+start_step "signoff early on the placed database" signoff_partial build/ci/signoff_early.log \
+    signoff run signoff/dit_tile.toml --early build/dit_tile/5_place.odb -j 4
+start_step "signoff early on release 2.2's placed database" signoff_partial build/ci/signoff_early_1g_r22.log \
+    signoff run signoff/dit_tile_1g_r22.toml --early build/dit_tile_1g_r22/5_place.odb -j 4 --out build/signoff/ci_early_1g_r22
+finish_steps
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"
