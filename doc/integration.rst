@@ -843,3 +843,38 @@ channel between the fourth and fifth bank columns (x 114.0 to 141.7 um above
 85.2 um), which holds the AXI block and the counters; the nearest clusters to
 that logic are c35, c34 and c36, 70 um below it. A later change to the AXI
 block or the counters meets the same distance.
+
+Release 2.2, the gradient-output mend
+-------------------------------------
+
+Release 2.2 is the tile to take for both bins. It is a new layout at 1 GHz of
+release 2.1's function with the gradient-output mend, and VERSION reads
+0x0000_0103. It is a drop-in for releases 1.0 to 2.1: the outline, top cell,
+ports, pin shapes and order and macros are release 1.0's. Its clocks, port
+budgets and SDC are release 2.0's, except that the shift SDC keeps the hold
+checks at the read-data D pins, and a tile signed off at 1 GHz meets the
+900 MHz bin's budgets too, since each budget is the same fraction of a longer
+period. Its masks are new, so none of release 2.0's or 2.1's layers carry
+over.
+
+The die balances its tree to these figures from mend-1's sign-off run, the
+mean clock arrival at the registers at SS:
+
+.. list-table:: Insertion delay at SS, func mode, release 2.2
+   :header-rows: 1
+
+   * - clock
+     - mean arrival
+     - port-register skew
+   * - core_clk
+     - 395.0 ps
+     - 30.9 ps
+   * - axi_clk
+     - 404.9 ps
+     - 0.8 ps
+
+The keep-out is open to the south edge (section Keep-out), so you route the
+monitor's wires in on M1 to M5 through the channel from (76.707, 0.000) to
+(96.707, 10.000) um. Scan has 16 chains, 3 of 1,155 flops and 13 of 1,154.
+The tile carries release 2.0's 65 clusters of spare cells, placed again by
+the same grid in the new layout, and VERSION's bits keep a tie cell each.

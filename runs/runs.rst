@@ -246,3 +246,12 @@ speed-3's.
      - 0
      - 0 (2.0)
      - as speed-4
+   * - :doc:`mend-1`
+     - cabc5b5 (release 2.2's dev build, build/ empty; checks of 40d48cd)
+     - release 2.2: GDS, views, own checks and full sign-off without --record (29 passed, record without a row)
+     - +10.4 (extracted)
+     - 0
+     - +8.2 (func, FF)
+     - 0
+     - 0 (46,172 stock markers, 94 of 468 windows)
+     - 12,565 cells, 12,792 macros, core 42,646

@@ -13,6 +13,29 @@ for 1 GHz as the die's faster bin. It is one flat netlist with no partition
 inside, so every path is timed flat on the tile's own extraction and no flat
 timing across a hierarchy is needed at this level.
 
+`make signoff` on this commit builds and signs off two releases: release 1.0
+(dit_tile, 900 MHz), the die's reference outline and pins, and release 2.2
+(dit_tile_1g_r22, 1 GHz), the tile to take for both bins. Releases 1.1, 2.0
+and 2.1 are built and signed off by `make signoff` at commit ae0d52d. Their
+ECO and metal-change scripts (eco/, release21/ bar its copy script and
+patches) stay in the tree, outside `make signoff` and CI, and run there.
+
+Releases 1.0, 1.1, 2.0 and 2.1 carry three faults that release 2.2 mends:
+
+- A gradient that fails framing while an earlier gradient's output still
+  waits at its sink can cut that output short (its last beats never leave)
+  and shift a later sample's output into its place (interface, section
+  Framing). Every build of dit_grad_out before 2.2 has it, at PE_ROWS 3 and 4.
+- The monitor keep-out cannot be wired from the abstract, because M1 to M5 are
+  closed between the keep-out and the south edge (integration notes, section
+  Keep-out).
+- The shift SDC drops the hold check at the D pins of the 32 AXI read-data
+  registers, which were then timed under test clocking in no mode. On release
+  1.0's final database with 2.2's shift SDC and the flow's extraction, the
+  worst such hold is +0.6 ps at SS (`make r22-capture-hold`, mend-1), so it
+  is met there but was never signed off. Releases 1.1 and 2.0 were not
+  measured.
+
 ![routed tile](runs/route-6.png)
 
 **Release 1.0. The tile is signed off.** One `make signoff` from a fresh
@@ -155,7 +178,7 @@ whose release 2.0 databases are byte for byte those of speed-3 (commit
 | hold in every mode and corner | no negative slack | func +7.6 ps at FF (scan_in[7] into a scan input), +11.1 ps at TT, +18.1 ps at SS; shift +7.9, +11.2 and +19.5 ps | speed-4 |
 | ready ports (design review, finding S3) | no negative slack | pack_out_ready +239.4 ps placed, +181.3 ps after the tree, +201.6 ps on the final extraction; grad_out_ready +184.4, +114.7, +133.5 ps (make r2-classes) | speed-4 |
 | port budgets | 400, 450, 500 ps (core), 990 ps (AXI) | met; worst port path emb_in_valid into the embedding skid buffer, +33.9 ps | speed-4 |
-| forward, backward sample, back to back | 9,600 and 18,000 cycles at 8 PEs | 12,304 and 22,624 at 6 PEs (9,228 and 16,968 at 8), as release 1.1 | speed-4 sign-off bench |
+| forward, backward sample, back to back | 9,600 and 18,000 cycles at 8 PEs | 12,304 and 22,624 at 6 PEs (9,232 and 16,480 at 8 PEs in the PE_ROWS 4 build, synth-3), as release 1.1 | speed-4 sign-off bench |
 | SLVT share | 28% of logic cells (plan: 10%) | 0.05% (32 of 66,938 logic cells) | speed-4, make r2-checks |
 | leakage at SS | reported against release 1.1 | 2.319 mW against 2.309 mW (+0.4%), `make r2-leakage` on the final databases of both releases | speed-4 |
 | clock-pin slew | 60 ps at TT | 38.2 ps | speed-4 |
@@ -212,6 +235,51 @@ DEF equal speed-4's):
 | DRC, LVS, routing | clean | DRC and LVS passed; routing open: three corner-spacing markers on M2 and M3 at pins that change nets took over, beside held wires | freeze-2 |
 | clocks, IR drop | clock-pin slew 60 ps at TT; 3% per rail | 49.9 ps; 1.36% at 88.06 mW (estimate) | freeze-2 |
 | hand-off views | loaded back, timing agrees with sign-off | check-views and check-views-fails passed | freeze-2 build |
+
+**Release 2.2, the gradient-output mend. Every sign-off check but record
+passes on a development build (mend-1).** It is release 2.1's RTL and function (CTRL.freeze_counters, nine
+counters, the registers of release 1.1) with the gradient-output mend, and
+VERSION reads 0x0103 (release22/1_mend.patch). It is a new layout at 1 GHz,
+not a change of release 2.0's masks, built by release 2.0's rules and stage
+scripts in build/dit_tile_1g_r22 (release22/copy.sh, release22/release22.mk)
+and signed off as the level dit_tile_1g_r22 (signoff/dit_tile_1g_r22.toml)
+with release 2.0's locked limits. It is a drop-in for the same die: the
+outline, top cell, ports, pins and pin order are release 1.0's, which its
+floorplan copies from 1.0's floorplan database and sign-off's frozen check
+holds against 1.0's final database. release22/3_flow.patch makes the other
+two changes on the copied flow: the monitor keep-out is open to the south
+edge (a channel of its width with no cells and no M1 to M5 wires, open in the
+abstract and held by the floorplan and abstract checks), and the shift SDC
+times hold at the 32 read-data D pins. The bench is 2.1's with
+release22/2_bench.patch: three abort tests (grad_abort_stall, grad_abort_burst
+and grad_abort_chain, the fault report's three cases), run in the framing run
+at PE_ROWS 3 and by `make r22-bench-rows` at PE_ROWS 4, and `make
+r22-bench-fails` shows each case failing on 2.1's sources.
+
+![release 2.2 tile](runs/mend-1.png)
+
+Release 2.2's figures, from mend-1 (a development build of commit cabc5b5,
+with build/ empty; sign-off without `--record` passed every check but
+record, which needs the level's row in runs/signoff.csv):
+
+| target | limit | measured, release 2.2 | run |
+|---|---|---|---|
+| setup in every mode and corner | 1.000 ns at SS, no negative slack | +10.4 ps worst (func SS, emb_in_data[76] into the embedding beat register); func TT +165.9 ps, FF +206.5 ps; shift SS +3.47 ns | mend-1 |
+| hold in every mode and corner | no negative slack | func +8.2 ps at FF (scan_in[7] into a scan input), +11.8 ps at TT, +17.8 ps at SS; shift +8.5 ps at FF | mend-1 |
+| capture hold at the read-data D pins | timed and met | +12.2 ps at SS in sign-off's shift mode (counter_values[135] into s_axi_rdata[7]); +12.2, +14.6 and +16.5 ps at SS, TT and FF on the flow's extraction (`make r22-capture-hold`) | mend-1 |
+| gradient output after an abort | every beat of an earlier gradient's output, in order | the three abort tests pass at PE_ROWS 3 and 4, and fail on 2.1 where the fault report gives the case | mend-1 |
+| monitor keep-out | reachable by the die's wiring | open on M1 to M5 from (76.707, 0.000) to (96.707, 30.000) um in the abstract, with no cell, supply shape or wire there (check-views, floorplan check) | mend-1 |
+| outline, pins, pin order, ports | release 1.0's | equal to release 1.0's final database (sign-off frozen) | mend-1 |
+| clock-pin slew, port skew | 60 ps at TT, 50 ps | 26.1 ps, 30.9 ps | mend-1 |
+| insertion delay at SS | given to the die | core_clk 395.0 ps, axi_clk 404.9 ps | mend-1 |
+| slew, capacitance | Liberty and SDC limits | 0 over; worst slew 298.4 ps (limit 320) | mend-1 |
+| IR drop | 3% per rail | 1.43% at 88.01 mW (estimate) | mend-1 |
+| placed cells, utilization | | 67,538 cells, 59.93% | mend-1 |
+| routing, DRC, LVS | clean | 0 violations, DRC and LVS passed | mend-1 |
+| equivalence, gate-level simulation, bench | final netlist equal to the 2.2 RTL; bench passes | equiv, rtl and gatesim (24 of 24) passed; 16 bench items, 12,304 and 22,624 cycles per sample at 6 PEs | mend-1 |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.57% lines, 99.20% branches; 100% and 75% (survivors 98, 102, 105, 108, 109) | mend-1 |
+| scan | 16 balanced chains, flushed | 3 chains of 1,155 flops and 13 of 1,154 (18,467 scan flops), all flushed (`make r22-checks`) | mend-1 |
+| hand-off views | loaded back, timing agrees with sign-off | check-views and check-views-fails passed | mend-1 build |
 
 ## What is closed and what is open
 
@@ -303,7 +371,42 @@ Closed, each in route-6 unless named:
   only SIGNOFF PASS for release 2.0; `make release-2-0-gate-fails` shows the
   gate refusing a copy of 2.0's verdict log that reads OPEN.
 
+- Release 2.2 (runs/mend-1): the mend of dit_grad_out and VERSION 0x0103
+  change only dit_grad_out and dit_regs against release 2.1 (`make
+  r22-unchanged`, seen to fail on a changed dit_counters). The three abort
+  tests pass at PE_ROWS 3 in the sign-off bench and at PE_ROWS 4 (`make
+  r22-bench-rows`), and fail on release 2.1's sources where the fault report
+  gives each case (`make r22-bench-fails`). The keep-out channel is held by
+  the floorplan check (seen to fail on release 1.0's placed database) and by
+  the abstract check (seen to fail on an abstract that covers the channel on
+  M4, in check-views-fails). The read-data D pins keep their hold checks in
+  shift mode and meet them (+12.2 ps at SS), and `make r22-capture-hold`
+  fails on release 1.0's shift SDC, which drops them. The layout keeps
+  release 1.0's pins (frozen passed), and sign-off passes every check but
+  record on the development build.
+- CI builds releases 1.0 and 2.2 only; `make signoff` builds and signs off
+  those two. Releases 1.1, 2.0 and 2.1 are built and signed off at commit
+  ae0d52d, whose `make signoff` runs eco/ and release21/'s change scripts.
+
 Open and known weaknesses:
+- The whole `make signoff` of releases 1.0 and 2.2 from a fresh clone, which
+  writes release 2.2's row in runs/signoff.csv, is run mend-2 (below the
+  table of runs, runs/mend-2).
+- Release 2.2's setup at func SS is +10.4 ps, 20 ps less than release
+  2.0's, on the emb_in_data port path into the embedding beat register.
+- Control mutant 108 survives in release 2.2's draw: ``~rst_n`` taken out of
+  u_operand_steer's matrix_lane_enable, so the matrix lanes are not loaded
+  during reset. Neither the bench nor the four-state run catches it, since
+  every backward step loads the lanes before the array reads them; that it
+  changes no output is reasoned, not proven.
+- No test aborts a backward job while a descriptor-queue entry of another job
+  remains (the else of dit_grad_out's queue-drop loop, uncovered in
+  sign-off's branch coverage).
+- The burst abort test cannot choose whether its second sample is aborted
+  while running or released while held, and each stall test covers one stall
+  beat, not every beat of the windows that the fault report names.
+- The capture hold of releases 1.1 and 2.0 was not measured; release 1.0
+  reads +0.6 ps at SS with the flow's extraction, which no sign-off run timed.
 - Release 2.1 misses release 2.0's limits by metal alone and is not signed
   off (signoff/pending): setup at func SS by up to 272.4 ps into the counters
   and slew on 36 pins at SS, because no spare cell lies within 70 um of the
@@ -386,13 +489,12 @@ Open and known weaknesses:
 The test command is `make ci` (what `.ci/run` calls). It runs the model's
 self-test, checks the generated cases against the model, runs
 `signoff run signoff/dit_tile.toml --only lock,design,bench,coverage,mutants`,
-builds release 1.1's patched copy and runs
-`signoff run signoff/dit_tile_eco.toml --only lock,design,bench` on it,
-does the same for release 2.0's build folder with
-`signoff run signoff/dit_tile_1g.toml --only lock,design,bench` and for release
-2.1's with `signoff run signoff/dit_tile_1g_eco.toml --only lock,design,bench`
-(after `make r21-unchanged`), takes the flow through placement with the floorplan and constraint checks,
-and runs `signoff run --early` on the placed database.
+takes release 1.0's flow through placement with the floorplan and constraint
+checks and runs `signoff run --early` on the placed database. For release
+2.2 it builds the build folder (`make r22-unchanged`), runs
+`signoff run signoff/dit_tile_1g_r22.toml --only lock,design,bench`, takes
+2.2's flow through placement with the floorplan and keep-out checks (`make
+r22-check-placed`) and runs `signoff run --early` on that placed database.
 
 | command | what it does |
 |---|---|
@@ -403,8 +505,17 @@ and runs `signoff run --early` on the placed database.
 | `make gds` | the whole flow: clock tree, shift-mode repair, global and detailed route, ECO stage, fill and GDS |
 | `make views` | the hand-off views into build/dit_tile/views/: GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, plain SDC per mode and corner |
 | `make own-checks` | the project's own checks, each with its failing case (below) |
-| `make signoff` | starts `make r2-signoff` for release 2.0 and then `make r21-signoff` for release 2.1 in the background (logs in build/release2.log and build/release21.log), then `make gds`, `make views`, the own checks, `signoff run signoff/dit_tile.toml --record`, `make release-1-0-unchanged`, `make check-views` and `make eco-signoff` for release 1.1, and at the end `make release-2-0-unchanged`; it fails unless all four releases read SIGNOFF PASS (`make signoff-verdict`, log in build/signoff/NAME.verdict.log) |
+| `make signoff` | builds release 1.0's floorplan, starts `make r22-signoff` for release 2.2 in the background (log in build/release22.log), then runs `make gds`, `make views`, the own checks, `signoff run signoff/dit_tile.toml --record`, `make release-1-0-unchanged` and `make check-views` for release 1.0; it fails unless both releases read SIGNOFF PASS (`make signoff-verdict`, log in build/signoff/NAME.verdict.log) |
 | `make release-1-0-unchanged` | after a build, compares release 1.0's 1_synth.v, 6_final.v, 6_final.def and 6_final.gds (dates zeroed, scripts/compare_gds.py) with route-6's digests in runs/route-6.sha256 (design review, finding S1); `make release-1-0-unchanged-fails` shows it failing |
+| `make ci-flow` | `make place` plus the floorplan, constraint and withdrawn-macro checks |
+| `make r22-gds` | release 2.2: the build folder build/dit_tile_1g_r22 (release22/copy.sh) and every stage to the GDS by release 2.0's rules, after release 1.0's floorplan, whose pins it takes |
+| `make r22-signoff` | release 2.2: views, `make r22-checks` (release 2.0's own checks on 2.2's folder), `signoff run signoff/dit_tile_1g_r22.toml --record`, which must read SIGNOFF PASS or OPEN, and `make check-views` in the build folder |
+| `make r22-unchanged` | release 2.2: the modules that differ from release 2.1, which must be dit_grad_out and dit_regs alone |
+| `make r22-bench-rows`, `make r22-bench-fails` | release 2.2: the three abort tests at PE_ROWS 4 (release22/bench_rows.sh), and the same tests at PE_ROWS 3 and 4 on release 2.1's sources, where each case of the fault report must fail |
+| `make r22-check-placed` | release 2.2: the floorplan, keep-out channel and pin checks on the placed database (CI) |
+| `make r22-capture-hold` | release 2.2: hold at the 32 read-data D pins under 2.2's shift SDC on release 1.0's and 2.2's final databases at SS, TT and FF, and its failure on release 1.0's shift SDC |
+| `make r22-picture` | the layout picture of release 2.2 |
+| (releases 1.1 to 2.1) | the targets below build releases 1.1, 2.0 and 2.1 and stay in the tree; `make signoff` and CI run them at commit ae0d52d, not here |
 | `make eco-cones` | release 1.1: the patched copy in build/eco, its synthesis, and the registers that changed against release 1.0 |
 | `make eco-patch` | release 1.1: the patch on release 1.0's final database, placed, clocked and stitched |
 | `make eco-route` | release 1.1: the patch routed among the existing wires, with the release route's broken wires joined |
@@ -412,7 +523,6 @@ and runs `signoff run --early` on the placed database.
 | `make eco-signoff` | release 1.1: route, repair, fill, GDS, views, `make eco-checks`, `make eco-leaves`, `signoff run signoff/dit_tile_eco.toml --record`, which must read SIGNOFF PASS, and `make check-views` |
 | `make eco-route-changes` | release 1.1: a report of the nets whose wiring the ECO changed without a route list naming them, by kind (not part of `make signoff`) |
 | `make eco-keepout-trial` | release 1.1: the patch placed clear of the release route's M2 and vias, and clear of its vias alone, set beside the flow's patch (a trial, not part of `make signoff`) |
-| `make ci-flow` | `make place` plus the floorplan, constraint and withdrawn-macro checks |
 | `make r2-gds` | release 2.0: the build folder build/dit_tile_1g (release2/copy.sh), then every stage to the GDS, with the spare cells at the power grid, the scan-hop hold at global route and release 1.1's repair after routing, whose delay cells release2/route.tcl routes |
 | `make r2-signoff` | release 2.0: views, `make r2-checks`, `signoff run signoff/dit_tile_1g.toml --record`, which must read SIGNOFF PASS or OPEN, and `make check-views` in the build folder |
 | `make r2-checks` | release 2.0's own checks: scan shift simulation, chain tracer and floorplan, clock gating, Vt mix against 10% and the four-state run |
@@ -460,4 +570,5 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
 | eco/ | release 1.1: the RTL and test patches, the patch terms and the ECO scripts |
 | release2/ | release 2.0: the timing patch, settings, func SDC, the build folder's copy script, the spare-cell and scan-hop hold stages, and the make rules |
 | release21/ | release 2.1: the RTL and bench patches, the change list, its apply, route and finish stages, the DEF comparison, the checks and the make rules |
+| release22/ | release 2.2: the RTL, bench and flow patches, the build folder's copy script, the PE_ROWS bench script, the capture-hold check and the make rules |
 | runs/ | the run table and a record of each run that decided something |
