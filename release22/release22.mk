@@ -39,15 +39,18 @@ R22_ABORT_TESTS := grad_abort_stall grad_abort_burst grad_abort_chain
 R22_UNMENDED := build/bench_rows/unmended
 .PHONY: r22-bench-rows r22-bench-fails
 r22-bench-rows: r22-copy
-	@bash release22/bench_rows.sh $(R22_BUILD) 4 $(R22_ABORT_TESTS)
+	@bash release22/bench_rows.sh $(R22_BUILD) 4 $(R22_ABORT_TESTS) grad_abort_early
 
 # The same tests on release 2.1's sources with 2.2's bench, where each case that the fault report
 # gives must fail: all three at PE_ROWS 4, and the stall and chain cases at PE_ROWS 3
 r22-bench-fails:
 	@rm -rf $(R22_UNMENDED)
-	@R21_COPY=$(R22_UNMENDED) bash release21/copy.sh > build/bench_rows_unmended.log 2>&1 && \
-	  patch --quiet --forward --batch -p1 -d $(R22_UNMENDED) < release22/2_bench.patch >> build/bench_rows_unmended.log 2>&1 || \
+	@R21_COPY=$(R22_UNMENDED) bash release21/copy.sh > build/bench_rows_unmended.log 2>&1 || \
 	  { tail -n 5 build/bench_rows_unmended.log; echo "r22-bench-fails: FAILED, no unmended copy"; exit 1; }
+	@for patch_file in release22/*_bench.patch; do \
+	  patch --quiet --forward --batch -p1 -d $(R22_UNMENDED) < $$patch_file >> build/bench_rows_unmended.log 2>&1 || \
+	    { tail -n 5 build/bench_rows_unmended.log; echo "r22-bench-fails: FAILED, $$patch_file does not apply"; exit 1; }; \
+	done
 	@for rows in 3 4; do \
 	  bash release22/bench_rows.sh $(R22_UNMENDED) $$rows $(R22_ABORT_TESTS) > build/bench_rows/unmended_rows$$rows.log 2>&1; \
 	  grep -E "^bench_rows: (PASS|FAIL) " build/bench_rows/unmended_rows$$rows.log; \

@@ -8,8 +8,9 @@ behind the dense vector. In the backward pass it takes the gradient of that
 packed vector and returns the gradient of every embedding. Four samples stay
 in eight 256x128 SRAM banks for the backward pass, and a 64x256 SRAM holds the
 symmetric gradient matrix. The tile is built flat on ASAP7 for 900 MHz at the
-slow corner (SS, 0.63 V, 100 C), and release 2.0 builds the same tile again
-for 1 GHz as the die's faster bin. It is one flat netlist with no partition
+slow corner (SS, 0.63 V, 100 C). Release 2.0 built the same tile again for
+1 GHz as the die's faster bin, and release 2.2 is a new 1 GHz layout with
+three faults mended. It is one flat netlist with no partition
 inside, so every path is timed flat on the tile's own extraction and no flat
 timing across a hierarchy is needed at this level.
 
@@ -20,12 +21,13 @@ and 2.1 are built and signed off by `make signoff` at commit ae0d52d. Their
 ECO and metal-change scripts (eco/, release21/ bar its copy script and
 patches) stay in the tree, outside `make signoff` and CI, and run there.
 
-Releases 1.0, 1.1, 2.0 and 2.1 carry three faults that release 2.2 mends:
+Releases 1.0, 1.1 and 2.0, and release 2.1's trial builds, carry three faults
+that release 2.2 mends:
 
 - A gradient that fails framing while an earlier gradient's output still
   waits at its sink can cut that output short (its last beats never leave)
-  and shift a later sample's output into its place (interface, section
-  Framing). Every build of dit_grad_out before 2.2 has it, at PE_ROWS 3 and 4.
+  and shift a later sample's output into its place (the interface document,
+  section Framing). Every build of dit_grad_out before 2.2 has it, at PE_ROWS 3 and 4.
 - The monitor keep-out cannot be wired from the abstract, because M1 to M5 are
   closed between the keep-out and the south edge (integration notes, section
   Keep-out).
