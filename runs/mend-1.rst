@@ -217,6 +217,23 @@ Other checks seen to fail once:
   ``r22-unchanged: FAILED, the patch must change only dit_grad_out and
   dit_regs``.
 
+Fourth abort test
+-----------------
+
+release22/4_bench.patch (commit 006024c) adds grad_abort_early: the second
+gradient ends early while its backward job runs its second block, with the
+first gradient's last group waiting at a stalled sink, so the drop meets two
+descriptor-queue entries of the first job (tag 1) and keeps them. It passes
+at PE_ROWS 3 and 4, and also on release 2.1's sources, which drop the same
+results in this case. On the same database, ``signoff run
+signoff/dit_tile_1g_r22.toml --only lock,design,bench,coverage,mutants,gatesim``
+with the new bench passed every check it ran: bench 16 of 16, gatesim 24 of
+24, branch coverage 99.36% (618 of 622; 99.20% before), lines 99.57%,
+mutants 30 of 30 and 15 of 20 with the same survivors. The kept entries are
+stale (the first job's results have drained, and only its last group waits),
+so a change that drops every queue entry whatever its tag still passes this
+test; a change that drops every busy group fails it (254 of 256 beats).
+
 What is weak or unchecked
 -------------------------
 
@@ -228,9 +245,10 @@ What is weak or unchecked
   mutated copy) catches it, since every backward step loads the lanes before
   the array reads them. That it changes no output is reasoned, not proven.
   The other survivors are release 2.0's (98, 102, 105, 109).
-- Sign-off coverage leaves one new branch of the mend uncovered: no test
-  aborts a job while a descriptor-queue entry belongs to another job
-  (dit_grad_out, the else of the queue-drop loop).
+- Sign-off coverage of cabc5b5's bench leaves one new branch of the mend
+  uncovered: no test aborts a job while a descriptor-queue entry belongs to
+  another job (dit_grad_out, the else of the queue-drop loop). The fourth
+  test below covers it.
 - The burst test cannot choose whether B is aborted while running or released
   while held; it meets the report's figures. The stall tests cover one stall
   beat each (253 and 252 at PE_ROWS 3, 253 and 250 at PE_ROWS 4), not every

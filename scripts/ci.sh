@@ -38,7 +38,7 @@ started=()
 start_step() {
     local name="$1"
     shift
-    local log="build/ci/${name// /_}.log"
+    local log="build/ci/${name//[^A-Za-z0-9.]/_}.log"
     echo "ci: ${name} started, log in ${log}"
     ( local start=$SECONDS; "$@" > "$log" 2>&1; echo "$? $((SECONDS - start))" > "$log.status" ) &
     started+=("$name")
@@ -49,7 +49,7 @@ finish_steps() {
     wait
     local name log status seconds
     for name in "${started[@]}"; do
-        log="build/ci/${name// /_}.log"
+        log="build/ci/${name//[^A-Za-z0-9.]/_}.log"
         read -r status seconds < "$log.status" 2>/dev/null || { status=1; seconds=0; }
         tail -n 8 "$log"
         if [ "$status" -eq 0 ]; then

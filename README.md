@@ -253,10 +253,11 @@ two changes on the copied flow: the monitor keep-out is open to the south
 edge (a channel of its width with no cells and no M1 to M5 wires, open in the
 abstract and held by the floorplan and abstract checks), and the shift SDC
 times hold at the 32 read-data D pins. The bench is 2.1's with
-release22/2_bench.patch: three abort tests (grad_abort_stall, grad_abort_burst
-and grad_abort_chain, the fault report's three cases), run in the framing run
-at PE_ROWS 3 and by `make r22-bench-rows` at PE_ROWS 4, and `make
-r22-bench-fails` shows each case failing on 2.1's sources.
+release22/2_bench.patch and 4_bench.patch: four abort tests (grad_abort_stall,
+grad_abort_burst and grad_abort_chain, the fault report's three cases, and
+grad_abort_early, an abort in the job's second block), run in the framing run
+at PE_ROWS 3 and by `make r22-bench-rows` at PE_ROWS 4. `make r22-bench-fails`
+shows each of the report's cases failing on 2.1's sources.
 
 ![release 2.2 tile](runs/mend-1.png)
 
@@ -269,7 +270,7 @@ record, which needs the level's row in runs/signoff.csv):
 | setup in every mode and corner | 1.000 ns at SS, no negative slack | +10.4 ps worst (func SS, emb_in_data[76] into the embedding beat register); func TT +165.9 ps, FF +206.5 ps; shift SS +3.47 ns | mend-1 |
 | hold in every mode and corner | no negative slack | func +8.2 ps at FF (scan_in[7] into a scan input), +11.8 ps at TT, +17.8 ps at SS; shift +8.5 ps at FF | mend-1 |
 | capture hold at the read-data D pins | timed and met | +12.2 ps at SS in sign-off's shift mode (counter_values[135] into s_axi_rdata[7]); +12.2, +14.6 and +16.5 ps at SS, TT and FF on the flow's extraction (`make r22-capture-hold`) | mend-1 |
-| gradient output after an abort | every beat of an earlier gradient's output, in order | the three abort tests pass at PE_ROWS 3 and 4, and fail on 2.1 where the fault report gives the case | mend-1 |
+| gradient output after an abort | every beat of an earlier gradient's output, in order | the three abort tests of the fault report pass at PE_ROWS 3 and 4 and fail on 2.1 where the report gives the case; a fourth (grad_abort_early, commit 006024c) passes on both | mend-1 |
 | monitor keep-out | reachable by the die's wiring | open on M1 to M5 from (76.707, 0.000) to (96.707, 30.000) um in the abstract, with no cell, supply shape or wire there (check-views, floorplan check) | mend-1 |
 | outline, pins, pin order, ports | release 1.0's | equal to release 1.0's final database (sign-off frozen) | mend-1 |
 | clock-pin slew, port skew | 60 ps at TT, 50 ps | 26.1 ps, 30.9 ps | mend-1 |
@@ -279,7 +280,7 @@ record, which needs the level's row in runs/signoff.csv):
 | placed cells, utilization | | 67,538 cells, 59.93% | mend-1 |
 | routing, DRC, LVS | clean | 0 violations, DRC and LVS passed | mend-1 |
 | equivalence, gate-level simulation, bench | final netlist equal to the 2.2 RTL; bench passes | equiv, rtl and gatesim (24 of 24) passed; 16 bench items, 12,304 and 22,624 cycles per sample at 6 PEs | mend-1 |
-| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.57% lines, 99.20% branches; 100% and 75% (survivors 98, 102, 105, 108, 109) | mend-1 |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.57% lines, 99.36% branches with grad_abort_early (99.20% without); 100% and 75% (survivors 98, 102, 105, 108, 109) | mend-1 |
 | scan | 16 balanced chains, flushed | 3 chains of 1,155 flops and 13 of 1,154 (18,467 scan flops), all flushed (`make r22-checks`) | mend-1 |
 | hand-off views | loaded back, timing agrees with sign-off | check-views and check-views-fails passed | mend-1 build |
 
@@ -401,9 +402,10 @@ Open and known weaknesses:
   during reset. Neither the bench nor the four-state run catches it, since
   every backward step loads the lanes before the array reads them; that it
   changes no output is reasoned, not proven.
-- No test aborts a backward job while a descriptor-queue entry of another job
-  remains (the else of dit_grad_out's queue-drop loop, uncovered in
-  sign-off's branch coverage).
+- grad_abort_early reaches dit_grad_out's queue-drop branch for entries of
+  another job, but those entries are stale by then, so a queue drop that
+  ignored the tag would still pass it. No timing lets an earlier job's blocks
+  still drain once the aborted job has started one (runs/mend-1).
 - The burst abort test cannot choose whether its second sample is aborted
   while running or released while held, and each stall test covers one stall
   beat, not every beat of the windows that the fault report names.
