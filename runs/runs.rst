@@ -4,10 +4,10 @@ Runs
 Every run that decided something, in order. Slack is at the slow corner
 (SS, 0.63 V, 100 C) in the func mode. A figure that rests on the SRAMs'
 single typical view is an estimate. runs/signoff.csv is generated: the
-sign-off tool writes it with ``signoff run --record``; its content is
-speed-4's records of dit_tile, dit_tile_eco and dit_tile_1g, from one ``make
-signoff`` of all three releases, which equal route-6's, eco-5's and
-speed-3's.
+sign-off tool writes it with ``signoff run --record``. Its rows of dit_tile
+and dit_tile_1g_r22 come from mend-2, one ``make signoff`` of releases 1.0
+and 2.2, and those of dit_tile_eco and dit_tile_1g from speed-4, which
+equal eco-5's and speed-3's.
 
 .. list-table::
    :header-rows: 1
@@ -255,3 +255,12 @@ speed-3's.
      - 0
      - 0 (46,172 stock markers, 94 of 468 windows)
      - 12,565 cells, 12,792 macros, core 42,646
+   * - :doc:`mend-2`
+     - b976a83 (fresh clone, one make signoff)
+     - releases 1.0 and 2.2: SIGNOFF PASS for both (28 and 29 passed), own checks and views; 1.0 equal to route-6, 2.2 equal to mend-1
+     - +10.4 (2.2, extracted)
+     - 0
+     - +8.2 (2.2, func, FF)
+     - 0
+     - 0 (2.2)
+     - as mend-1

@@ -35,6 +35,24 @@ dit_tile_1g,setup_slack_ns,0.030502
 dit_tile_1g,synth_cells,55058
 dit_tile_1g,timed_endpoints,78876
 dit_tile_1g,wire_length_um,602452
+dit_tile_1g_r22,backward_cycles_at_8_pe,16968
+dit_tile_1g_r22,bench_backward_cycles,22624
+dit_tile_1g_r22,bench_forward_cycles,12304
+dit_tile_1g_r22,bench_pe_count,6
+dit_tile_1g_r22,cell_area_um2,12565.2
+dit_tile_1g_r22,core_area_um2,42646.3
+dit_tile_1g_r22,die_area_um2,43561.9
+dit_tile_1g_r22,excepted_endpoints,8
+dit_tile_1g_r22,exceptions,8
+dit_tile_1g_r22,forward_cycles_at_8_pe,9228
+dit_tile_1g_r22,hold_slack_ns,0.008218
+dit_tile_1g_r22,max_delays_ns,1
+dit_tile_1g_r22,period_ns,1
+dit_tile_1g_r22,power_mw,88.0099
+dit_tile_1g_r22,setup_slack_ns,0.010403
+dit_tile_1g_r22,synth_cells,55026
+dit_tile_1g_r22,timed_endpoints,78888
+dit_tile_1g_r22,wire_length_um,600294
 dit_tile_eco,backward_cycles_at_8_pe,16968
 dit_tile_eco,bench_backward_cycles,22624
 dit_tile_eco,bench_forward_cycles,12304

@@ -238,8 +238,7 @@ DEF equal speed-4's):
 | clocks, IR drop | clock-pin slew 60 ps at TT; 3% per rail | 49.9 ps; 1.36% at 88.06 mW (estimate) | freeze-2 |
 | hand-off views | loaded back, timing agrees with sign-off | check-views and check-views-fails passed | freeze-2 build |
 
-**Release 2.2, the gradient-output mend. Every sign-off check but record
-passes on a development build (mend-1).** It is release 2.1's RTL and function (CTRL.freeze_counters, nine
+**Release 2.2, the gradient-output mend. The tile is signed off.** It is release 2.1's RTL and function (CTRL.freeze_counters, nine
 counters, the registers of release 1.1) with the gradient-output mend, and
 VERSION reads 0x0103 (release22/1_mend.patch). It is a new layout at 1 GHz,
 not a change of release 2.0's masks, built by release 2.0's rules and stage
@@ -261,9 +260,18 @@ shows each of the report's cases failing on 2.1's sources.
 
 ![release 2.2 tile](runs/mend-1.png)
 
-Release 2.2's figures, from mend-1 (a development build of commit cabc5b5,
-with build/ empty; sign-off without `--record` passed every check but
-record, which needs the level's row in runs/signoff.csv):
+One `make signoff` from a fresh clone of commit b976a83, with build/ empty,
+built and signed off releases 1.0 and 2.2 in run mend-2, in 3 h 20 min:
+`signoff run` with `--record` reads SIGNOFF PASS for dit_tile (28 checks
+passed) and dit_tile_1g_r22 (29), the own checks and check-views of both
+passed, and release 1.0 came out equal to route-6. runs/signoff.csv comes
+from that build's records of both levels. Release 2.2's netlists and DEF
+are byte for byte those of mend-1, a development build of cabc5b5, where the
+figures below were first read. The commits after b976a83 add
+grad_abort_early (006024c), checked on mend-1's database by a partial
+sign-off run (bench, gatesim, coverage and mutants passed), and documents.
+
+Release 2.2's figures, from mend-1 (equal to mend-2's sign-off figures):
 
 | target | limit | measured, release 2.2 | run |
 |---|---|---|---|
@@ -385,16 +393,15 @@ Closed, each in route-6 unless named:
   M4, in check-views-fails). The read-data D pins keep their hold checks in
   shift mode and meet them (+12.2 ps at SS), and `make r22-capture-hold`
   fails on release 1.0's shift SDC, which drops them. The layout keeps
-  release 1.0's pins (frozen passed), and sign-off passes every check but
-  record on the development build.
+  release 1.0's pins (frozen passed). One `make signoff` from a fresh clone
+  of b976a83 signs off releases 1.0 and 2.2 (runs/mend-2).
 - CI builds releases 1.0 and 2.2 only; `make signoff` builds and signs off
   those two. Releases 1.1, 2.0 and 2.1 are built and signed off at commit
   ae0d52d, whose `make signoff` runs eco/ and release21/'s change scripts.
 
 Open and known weaknesses:
-- The whole `make signoff` of releases 1.0 and 2.2 from a fresh clone, which
-  writes release 2.2's row in runs/signoff.csv, is run mend-2 (below the
-  table of runs, runs/mend-2).
+- The `--release` runs of dit_tile and dit_tile_1g_r22 on mend-2's build
+  were not run.
 - Release 2.2's setup at func SS is +10.4 ps, 20 ps less than release
   2.0's, on the emb_in_data port path into the embedding beat register.
 - Control mutant 108 survives in release 2.2's draw: ``~rst_n`` taken out of
@@ -540,8 +547,9 @@ r22-check-placed`) and runs `signoff run --early` on that placed database.
 | `make r2-repair-trial` | release 2.0: the post-route repair on a scratch copy of the routed build folder with the hold target raised to 16 ps, so that its delay cells are routed and timed, with a picture (a trial, not part of `make signoff`) |
 
 One `make signoff` from a fresh clone rebuilds every result from the
-committed files. It took 3 h 12 min on 15 cores for all three releases in
-speed-4 (1 hour 50 minutes for release 1.0 alone in route-6).
+committed files. It took 3 h 20 min on 15 cores for releases 1.0 and 2.2 in
+mend-2, with another build sharing the machine (3 h 12 min for releases 1.0,
+1.1 and 2.0 in speed-4, commit b965be6).
 
 The own checks are the scan shift simulation of the final netlist, the
 four-state reset simulation of the RTL, the equivalence of the RTL changed
