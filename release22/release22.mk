@@ -41,8 +41,8 @@ R22_UNMENDED := build/bench_rows/unmended
 r22-bench-rows: r22-copy
 	@bash release22/bench_rows.sh $(R22_BUILD) 4 $(R22_ABORT_TESTS) grad_abort_early
 
-# The same tests on release 2.1's sources with 2.2's bench, where each case that the fault report
-# gives must fail: all three at PE_ROWS 4, and the stall and chain cases at PE_ROWS 3
+# The same tests on release 2.1's sources with 2.2's bench, where each case of the fault
+# must fail: all three at PE_ROWS 4, and the stall and chain cases at PE_ROWS 3
 r22-bench-fails:
 	@rm -rf $(R22_UNMENDED)
 	@R21_COPY=$(R22_UNMENDED) bash release21/copy.sh > build/bench_rows_unmended.log 2>&1 || \

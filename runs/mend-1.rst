@@ -250,8 +250,8 @@ What is weak or unchecked
   another job (dit_grad_out, the else of the queue-drop loop). The fourth
   test below covers it.
 - The burst test cannot choose whether B is aborted while running or released
-  while held; it meets the report's figures. The stall tests cover one stall
+  while held; it reproduces the fault's figures on 2.1. The stall tests cover one stall
   beat each (253 and 252 at PE_ROWS 3, 253 and 250 at PE_ROWS 4), not every
-  beat of the windows that the fault report names.
+  beat of the stall windows in which the fault cuts an output short.
 - The capture-hold figures of ``make r22-capture-hold`` use the flow's single
   extraction; sign-off's own is the one that signs off 2.2.

@@ -253,10 +253,10 @@ edge (a channel of its width with no cells and no M1 to M5 wires, open in the
 abstract and held by the floorplan and abstract checks), and the shift SDC
 times hold at the 32 read-data D pins. The bench is 2.1's with
 release22/2_bench.patch and 4_bench.patch: four abort tests (grad_abort_stall,
-grad_abort_burst and grad_abort_chain, the fault report's three cases, and
+grad_abort_burst and grad_abort_chain, the fault's three cases, and
 grad_abort_early, an abort in the job's second block), run in the framing run
 at PE_ROWS 3 and by `make r22-bench-rows` at PE_ROWS 4. `make r22-bench-fails`
-shows each of the report's cases failing on 2.1's sources.
+shows each of the fault's cases failing on 2.1's sources.
 
 ![release 2.2 tile](runs/mend-1.png)
 
@@ -278,7 +278,7 @@ Release 2.2's figures, from mend-1 (equal to mend-2's sign-off figures):
 | setup in every mode and corner | 1.000 ns at SS, no negative slack | +10.4 ps worst (func SS, emb_in_data[76] into the embedding beat register); func TT +165.9 ps, FF +206.5 ps; shift SS +3.47 ns | mend-1 |
 | hold in every mode and corner | no negative slack | func +8.2 ps at FF (scan_in[7] into a scan input), +11.8 ps at TT, +17.8 ps at SS; shift +8.5 ps at FF | mend-1 |
 | capture hold at the read-data D pins | timed and met | +12.2 ps at SS in sign-off's shift mode (counter_values[135] into s_axi_rdata[7]); +12.2, +14.6 and +16.5 ps at SS, TT and FF on the flow's extraction (`make r22-capture-hold`) | mend-1 |
-| gradient output after an abort | every beat of an earlier gradient's output, in order | the three abort tests of the fault report pass at PE_ROWS 3 and 4 and fail on 2.1 where the report gives the case; a fourth (grad_abort_early, commit 006024c) passes on both | mend-1 |
+| gradient output after an abort | every beat of an earlier gradient's output, in order | the three abort tests of the fault's cases pass at PE_ROWS 3 and 4 and fail on 2.1 where each case applies; a fourth (grad_abort_early, commit 006024c) passes on both | mend-1 |
 | monitor keep-out | reachable by the die's wiring | open on M1 to M5 from (76.707, 0.000) to (96.707, 30.000) um in the abstract, with no cell, supply shape or wire there (check-views, floorplan check) | mend-1 |
 | outline, pins, pin order, ports | release 1.0's | equal to release 1.0's final database (sign-off frozen) | mend-1 |
 | clock-pin slew, port skew | 60 ps at TT, 50 ps | 26.1 ps, 30.9 ps | mend-1 |
@@ -386,8 +386,8 @@ Closed, each in route-6 unless named:
   change only dit_grad_out and dit_regs against release 2.1 (`make
   r22-unchanged`, seen to fail on a changed dit_counters). The three abort
   tests pass at PE_ROWS 3 in the sign-off bench and at PE_ROWS 4 (`make
-  r22-bench-rows`), and fail on release 2.1's sources where the fault report
-  gives each case (`make r22-bench-fails`). The keep-out channel is held by
+  r22-bench-rows`), and fail on release 2.1's sources where each case
+  applies (`make r22-bench-fails`). The keep-out channel is held by
   the floorplan check (seen to fail on release 1.0's placed database) and by
   the abstract check (seen to fail on an abstract that covers the channel on
   M4, in check-views-fails). The read-data D pins keep their hold checks in
@@ -415,7 +415,7 @@ Open and known weaknesses:
   still drain once the aborted job has started one (runs/mend-1).
 - The burst abort test cannot choose whether its second sample is aborted
   while running or released while held, and each stall test covers one stall
-  beat, not every beat of the windows that the fault report names.
+  beat, not every beat of the stall windows in which the fault cuts an output short.
 - The capture hold of releases 1.1 and 2.0 was not measured; release 1.0
   reads +0.6 ps at SS with the flow's extraction, which no sign-off run timed.
 - Release 2.1 misses release 2.0's limits by metal alone and is not signed
@@ -522,7 +522,7 @@ r22-check-placed`) and runs `signoff run --early` on that placed database.
 | `make r22-gds` | release 2.2: the build folder build/dit_tile_1g_r22 (release22/copy.sh) and every stage to the GDS by release 2.0's rules, after release 1.0's floorplan, whose pins it takes |
 | `make r22-signoff` | release 2.2: views, `make r22-checks` (release 2.0's own checks on 2.2's folder), `signoff run signoff/dit_tile_1g_r22.toml --record`, which must read SIGNOFF PASS or OPEN, and `make check-views` in the build folder |
 | `make r22-unchanged` | release 2.2: the modules that differ from release 2.1, which must be dit_grad_out and dit_regs alone |
-| `make r22-bench-rows`, `make r22-bench-fails` | release 2.2: the three abort tests at PE_ROWS 4 (release22/bench_rows.sh), and the same tests at PE_ROWS 3 and 4 on release 2.1's sources, where each case of the fault report must fail |
+| `make r22-bench-rows`, `make r22-bench-fails` | release 2.2: the three abort tests at PE_ROWS 4 (release22/bench_rows.sh), and the same tests at PE_ROWS 3 and 4 on release 2.1's sources, where each case of the fault must fail |
 | `make r22-check-placed` | release 2.2: the floorplan, keep-out channel and pin checks on the placed database (CI) |
 | `make r22-capture-hold` | release 2.2: hold at the 32 read-data D pins under 2.2's shift SDC on release 1.0's and 2.2's final databases at SS, TT and FF, and its failure on release 1.0's shift SDC |
 | `make r22-picture` | the layout picture of release 2.2 |
