@@ -16,10 +16,12 @@ timing across a hierarchy is needed at this level.
 
 `make signoff` on this commit builds and signs off two releases: release 1.0
 (dit_tile, 900 MHz), the die's reference outline and pins, and release 2.2
-(dit_tile_1g_r22, 1 GHz), the tile to take for both bins. Releases 1.1, 2.0
-and 2.1 are built and signed off by `make signoff` at commit ae0d52d. Their
-ECO and metal-change scripts (eco/, release21/ bar its copy script and
-patches) stay in the tree, outside `make signoff` and CI, and run there.
+(dit_tile_1g_r22, 1 GHz), the tile to take for both bins. Release 1.1 was
+signed off at its release commit 4f2fb12 (run eco-5) and release 2.0 at
+d317a43 (run speed-4); release 2.1 is not signed off. The scripts of all
+three, the ECO and metal-change scripts (eco/, release21/ bar its copy script
+and patches) included, stay in the tree, outside `make signoff` and CI, and
+run at commit ae0d52d.
 
 Releases 1.0, 1.1 and 2.0, and release 2.1's trial builds, carry three faults
 that release 2.2 mends:
@@ -396,8 +398,10 @@ Closed, each in route-6 unless named:
   release 1.0's pins (frozen passed). One `make signoff` from a fresh clone
   of b976a83 signs off releases 1.0 and 2.2 (runs/mend-2).
 - CI builds releases 1.0 and 2.2 only; `make signoff` builds and signs off
-  those two. Releases 1.1, 2.0 and 2.1 are built and signed off at commit
-  ae0d52d, whose `make signoff` runs eco/ and release21/'s change scripts.
+  those two. Releases 1.1 and 2.0 were signed off at their release commits,
+  4f2fb12 (run eco-5) and d317a43 (run speed-4). The scripts of releases 1.1,
+  2.0 and 2.1, eco/ and release21/'s change scripts included, run at commit
+  ae0d52d.
 
 Open and known weaknesses:
 - The `--release` runs of dit_tile and dit_tile_1g_r22 on mend-2's build
