@@ -510,12 +510,16 @@ checks and runs `signoff run --early` on the placed database. For release
 `signoff run signoff/dit_tile_1g_r22.toml --only lock,design,bench`, takes
 2.2's flow through placement with the floorplan and keep-out checks (`make
 r22-check-placed`) and runs `signoff run --early` on that placed database.
+Beside the early runs it shows the bench catching each one-line RTL fault of
+tests/faults/faults.tsv on release 1.0's sources and on release 2.2's build
+folder at PE_ROWS 3 and 4 (`make bench-faults`).
 
 | command | what it does |
 |---|---|
 | `make bench` | builds the testbench in Verilator and runs all eleven runs, with the bound PE array clock-enable check |
 | `make model` | the model's self-test and the check of tests/cases |
 | `make unit` | the processing-element unit test |
+| `make bench-faults` | copies release 1.0's sources and release 2.2's build folder once unchanged and once per fault of tests/faults/faults.tsv, with that one line replaced, and runs the fault's bench runs at PE_ROWS 3 and 4 (scripts/bench_faults.py): every unchanged copy must pass and every faulted copy must build and fail; `make bench-faults-fails` shows the check failing on a fault whose text is not at its line and on a changed comment |
 | `make place` | synthesis, floorplan, scan, power grid and placement into build/dit_tile/ |
 | `make gds` | the whole flow: clock tree, shift-mode repair, global and detailed route, ECO stage, fill and GDS |
 | `make views` | the hand-off views into build/dit_tile/views/: GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, plain SDC per mode and corner |
