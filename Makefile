@@ -302,31 +302,11 @@ bench:
 unit:
 	bash tests/unit/pe/run.sh
 
-# The one-line RTL faults of tests/faults/faults.tsv, each of which a bench run must catch, on
-# release 1.0's sources and on release 2.2's build folder, at PE_ROWS 3 and 4 (scripts/bench_faults.py)
-BENCH_FAULT_JOBS ?= 4
-.PHONY: bench-faults bench-faults-fails
-bench-faults: r22-copy
-	@rm -rf build/bench_faults
-	@python3 scripts/bench_faults.py --source release_1_0=. --source release_2_2=$(R22_BUILD) --rows 3 4 \
-	  --jobs $(BENCH_FAULT_JOBS) --work build/bench_faults
-
-# The check must fail on a fault whose text is not at its line, and on a fault that no output shows
-# (a comment changed), which the bench cannot catch
-bench-faults-fails:
-	@rm -rf build/bench_faults_bad && mkdir -p build/bench_faults_bad
-	@printf 'stale\trtl/dit_packer.sv\t570\tbuffer_busy <= 2;\t;\tkeep\n' > build/bench_faults_bad/stale.tsv
-	@printf 'unseen\trtl/dit_packer.sv\t557\t// Track buffer occupancy\t// Track the buffers\tkeep\n' > build/bench_faults_bad/unseen.tsv
-	@for case in stale unseen; do \
-	  if python3 scripts/bench_faults.py --list build/bench_faults_bad/$$case.tsv --source release_1_0=. --rows 3 \
-	      --jobs 2 --work build/bench_faults_bad/$$case > build/bench_faults_bad/$$case.log 2>&1; then \
-	    cat build/bench_faults_bad/$$case.log; echo "bench-faults-fails: FAILED, the $$case fault passed"; exit 1; \
-	  fi; \
-	  grep "^bench_faults: FAIL" build/bench_faults_bad/$$case.log | head -n 3; \
-	done
-	@grep -q "rtl/dit_packer.sv line 570 reads .*, not 'buffer_busy <= 2;'" build/bench_faults_bad/stale.log || { echo "bench-faults-fails: FAILED, the stale fault failed for another reason"; exit 1; }
-	@grep -q "unseen at PE_ROWS 3: keep passes, so the fault is not caught" build/bench_faults_bad/unseen.log || { echo "bench-faults-fails: FAILED, the unseen fault failed for another reason"; exit 1; }
-	@echo "bench-faults-fails: passed, the stale and the unseen fault both fail the check"
+# Release 1.0's bench with tests/bench's patches (the keep run's hold from the first packed beat)
+# at PE_ROWS 3 and 4; the sign-off configuration plants tests/faults/*.patch and needs it to fail
+.PHONY: bench-hold
+bench-hold:
+	bash tests/bench/run.sh keep
 
 # The test command of the README, run by CI
 ci:

@@ -34,12 +34,12 @@ r22-check-placed: r22-place
 	  > build/checks_1g_r22/floorplan_placed.log 2>&1 || { grep -E "FAIL" build/checks_1g_r22/floorplan_placed.log; echo "r22-check-placed: FAILED"; exit 1; }
 	@grep -E "check_floorplan: (keepout|pin_keepout|[0-9]+ passed)" build/checks_1g_r22/floorplan_placed.log
 
-# The abort tests at PE_ROWS 4, which the sign-off bench (PE_ROWS 3) does not build
+# The abort tests and the keep run at PE_ROWS 4, which the sign-off bench (PE_ROWS 3) does not build
 R22_ABORT_TESTS := grad_abort_stall grad_abort_burst grad_abort_chain
 R22_UNMENDED := build/bench_rows/unmended
 .PHONY: r22-bench-rows r22-bench-fails
 r22-bench-rows: r22-copy
-	@bash release22/bench_rows.sh $(R22_BUILD) 4 $(R22_ABORT_TESTS) grad_abort_early
+	@bash release22/bench_rows.sh $(R22_BUILD) 4 $(R22_ABORT_TESTS) grad_abort_early keep
 
 # The same tests on release 2.1's sources with 2.2's bench, where each case of the fault
 # must fail: all three at PE_ROWS 4, and the stall and chain cases at PE_ROWS 3

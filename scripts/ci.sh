@@ -88,7 +88,7 @@ start_step "signoff early on the placed database" signoff_partial build/ci/signo
     signoff run signoff/dit_tile.toml --early build/dit_tile/5_place.odb -j 4
 start_step "signoff early on release 2.2's placed database" signoff_partial build/ci/signoff_early_1g_r22.log \
     signoff run signoff/dit_tile_1g_r22.toml --early build/dit_tile_1g_r22/5_place.odb -j 4 --out build/signoff/ci_early_1g_r22
-start_step "listed RTL faults caught by the bench" make --no-print-directory bench-faults BENCH_FAULT_JOBS=2
+start_step "release 1.0 bench with the keep run's hold at PE_ROWS 3 and 4" make --no-print-directory bench-hold
 finish_steps
 
 echo "ci: failed steps: ${failures[*]:-none}"

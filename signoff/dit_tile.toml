@@ -80,3 +80,12 @@ names = ["s_axi_wdata[2]", "s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]",
          "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
          "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[3]"]
 reason = "the writable fields are CTRL bits 1:0, COUNTER_CLEAR bit 0 and the STATUS clear bits 19:16, so the other data bits and the strobes of bytes 1 and 3 have nothing to write (interface specification, register map)"
+
+# A forward job's first block must mark both band buffers busy. The sign-off bench (tb/) does not
+# stall pack_out long enough at a job's start to show it, so the project's own run does: release
+# 1.0's bench with the keep run's hold from the first packed beat (tests/bench, make bench-hold)
+[[fault]]
+name = "packer_first_block_busy"
+patch = "tests/faults/packer_first_block_busy.patch"
+command = "make bench-hold"
+says = "pack_out: sample 2 beat"

@@ -85,3 +85,12 @@ names = ["s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]",
          "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
          "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[3]"]
 reason = "the writable fields are CTRL bits 2:0, COUNTER_CLEAR bit 0 and the STATUS clear bits 19:16, so the other data bits and the strobes of bytes 1 and 3 have nothing to write (interface specification, register map)"
+
+# A forward job's first block must mark both band buffers busy; release 2.2's keep run holds
+# pack_out from the first packed beat (release22/5_bench.patch). The build folder's sources are
+# copied again with the fault in them.
+[[fault]]
+name = "packer_first_block_busy"
+patch = "tests/faults/packer_first_block_busy.patch"
+build = "make r22-copy"
+fails = "bench"

@@ -254,11 +254,14 @@ two changes on the copied flow: the monitor keep-out is open to the south
 edge (a channel of its width with no cells and no M1 to M5 wires, open in the
 abstract and held by the floorplan and abstract checks), and the shift SDC
 times hold at the 32 read-data D pins. The bench is 2.1's with
-release22/2_bench.patch and 4_bench.patch: four abort tests (grad_abort_stall,
-grad_abort_burst and grad_abort_chain, the fault's three cases, and
-grad_abort_early, an abort in the job's second block), run in the framing run
-at PE_ROWS 3 and by `make r22-bench-rows` at PE_ROWS 4. `make r22-bench-fails`
-shows each of the fault's cases failing on 2.1's sources.
+release22/2_bench.patch, 4_bench.patch and 5_bench.patch: four abort tests
+(grad_abort_stall, grad_abort_burst and grad_abort_chain, the fault's three
+cases, and grad_abort_early, an abort in the job's second block), run in the
+framing run at PE_ROWS 3 and by `make r22-bench-rows` at PE_ROWS 4, and in the
+keep run a hold of pack_out from a forward job's first packed beat past row
+block 2's first block, which a job's first block that did not mark both band
+buffers busy fails. `make r22-bench-fails` shows each of the fault's cases
+failing on 2.1's sources.
 
 ![release 2.2 tile](runs/mend-1.png)
 
@@ -510,16 +513,15 @@ checks and runs `signoff run --early` on the placed database. For release
 `signoff run signoff/dit_tile_1g_r22.toml --only lock,design,bench`, takes
 2.2's flow through placement with the floorplan and keep-out checks (`make
 r22-check-placed`) and runs `signoff run --early` on that placed database.
-Beside the early runs it shows the bench catching each one-line RTL fault of
-tests/faults/faults.tsv on release 1.0's sources and on release 2.2's build
-folder at PE_ROWS 3 and 4 (`make bench-faults`).
+Beside the early runs it runs release 1.0's bench with the keep run's hold at
+PE_ROWS 3 and 4 (`make bench-hold`).
 
 | command | what it does |
 |---|---|
 | `make bench` | builds the testbench in Verilator and runs all eleven runs, with the bound PE array clock-enable check |
 | `make model` | the model's self-test and the check of tests/cases |
 | `make unit` | the processing-element unit test |
-| `make bench-faults` | copies release 1.0's sources and release 2.2's build folder once unchanged and once per fault of tests/faults/faults.tsv, with that one line replaced, and runs the fault's bench runs at PE_ROWS 3 and 4 (scripts/bench_faults.py): every unchanged copy must pass and every faulted copy must build and fail; `make bench-faults-fails` shows the check failing on a fault whose text is not at its line and on a changed comment |
+| `make bench-hold` | release 1.0's bench with tests/bench's patches (the keep run's hold of pack_out from a forward job's first packed beat) at PE_ROWS 3 and 4 (tests/bench/run.sh); sign-off's faults check plants tests/faults/packer_first_block_busy.patch and needs it to fail |
 | `make place` | synthesis, floorplan, scan, power grid and placement into build/dit_tile/ |
 | `make gds` | the whole flow: clock tree, shift-mode repair, global and detailed route, ECO stage, fill and GDS |
 | `make views` | the hand-off views into build/dit_tile/views/: GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, plain SDC per mode and corner |
@@ -530,7 +532,7 @@ folder at PE_ROWS 3 and 4 (`make bench-faults`).
 | `make r22-gds` | release 2.2: the build folder build/dit_tile_1g_r22 (release22/copy.sh) and every stage to the GDS by release 2.0's rules, after release 1.0's floorplan, whose pins it takes |
 | `make r22-signoff` | release 2.2: views, `make r22-checks` (release 2.0's own checks on 2.2's folder), `signoff run signoff/dit_tile_1g_r22.toml --record`, which must read SIGNOFF PASS or OPEN, and `make check-views` in the build folder |
 | `make r22-unchanged` | release 2.2: the modules that differ from release 2.1, which must be dit_grad_out and dit_regs alone |
-| `make r22-bench-rows`, `make r22-bench-fails` | release 2.2: the three abort tests at PE_ROWS 4 (release22/bench_rows.sh), and the same tests at PE_ROWS 3 and 4 on release 2.1's sources, where each case of the fault must fail |
+| `make r22-bench-rows`, `make r22-bench-fails` | release 2.2: the four abort tests and the keep run at PE_ROWS 4 (release22/bench_rows.sh), and the three abort tests of the fault's cases at PE_ROWS 3 and 4 on release 2.1's sources, where each case of the fault must fail |
 | `make r22-check-placed` | release 2.2: the floorplan, keep-out channel and pin checks on the placed database (CI) |
 | `make r22-capture-hold` | release 2.2: hold at the 32 read-data D pins under 2.2's shift SDC on release 1.0's and 2.2's final databases at SS, TT and FF, and its failure on release 1.0's shift SDC |
 | `make r22-picture` | the layout picture of release 2.2 |
