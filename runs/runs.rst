@@ -264,3 +264,12 @@ equal eco-5's and speed-3's.
      - 0
      - 0 (2.2)
      - as mend-1
+   * - :doc:`mend-3`
+     - c98450f (fresh clone, one make signoff)
+     - releases 1.0 and 2.2 with the first-block fault planted: 1.0 SIGNOFF PASS (28 passed, faults among them), equal to route-6; 2.2 SIGNOFF FAIL (26 passed; routing, lvs and parasitics fail on two nets that the post-route delay cell left open), its detailed route not mend-1's
+     - +10.4 (2.2, extracted)
+     - 0
+     - +2.7 (2.2, func, FF, with the two nets open)
+     - 0
+     - 0 violations; 2 open nets (2.2)
+     - as mend-1, and one delay cell

@@ -14,9 +14,14 @@ three faults mended. It is one flat netlist with no partition
 inside, so every path is timed flat on the tile's own extraction and no flat
 timing across a hierarchy is needed at this level.
 
-`make signoff` on this commit builds and signs off two releases: release 1.0
-(dit_tile, 900 MHz), the die's reference outline and pins, and release 2.2
-(dit_tile_1g_r22, 1 GHz), the tile to take for both bins. Release 1.1 was
+`make signoff` builds and signs off two releases: release 1.0 (dit_tile,
+900 MHz), the die's reference outline and pins, and release 2.2
+(dit_tile_1g_r22, 1 GHz), the tile to take for both bins. Release 2.2 was
+signed off at b976a83 (run mend-2). On this commit's code, c98450f, one
+`make signoff` from a fresh clone (run mend-3) signed off release 1.0 but
+not release 2.2: its detailed route came out different from mend-1's, and
+a hold delay cell that the post-route repair added left two nets open
+(routing, lvs and parasitics fail). Release 1.1 was
 signed off at its release commit 4f2fb12 (run eco-5) and release 2.0 at
 d317a43 (run speed-4); release 2.1 is not signed off. The scripts of all
 three, the ECO and metal-change scripts (eco/, release21/ bar its copy script
@@ -276,6 +281,20 @@ figures below were first read. The commits after b976a83 add
 grad_abort_early (006024c), checked on mend-1's database by a partial
 sign-off run (bench, gatesim, coverage and mutants passed), and documents.
 
+One `make signoff` from a fresh clone of c98450f (run mend-3), which adds
+the keep run's hold from the first packed beat (release22/5_bench.patch)
+and the first-block busy fault that sign-off plants, did not sign off
+release 2.2: SIGNOFF FAIL, 26 passed, with routing, lvs and parasitics
+failing on two nets open at the delay cell eco_hold_013084 that its
+post-route repair put in front of u_pack_stage.entry_data[506]_reg/SI.
+Every stage to global route reproduced mend-1's figures; detailed route did
+not (wire length 600,262 against 600,294 um), and the repair read +2.5 ps of
+hold at func FF on that scan hop. Its function checks passed with the new
+bench: bench 16 of 16, gatesim 24 of 24, coverage 99.567% of lines and
+99.357% of branches, mutants 30 of 30 and 15 of 20, and the planted fault
+failed the keep run from sample 2's beat 4 on. Release 1.0 read SIGNOFF PASS
+in the same run (28 passed, faults among them) and equalled route-6.
+
 Release 2.2's figures, from mend-1 (equal to mend-2's sign-off figures):
 
 | target | limit | measured, release 2.2 | run |
@@ -400,6 +419,14 @@ Closed, each in route-6 unless named:
   fails on release 1.0's shift SDC, which drops them. The layout keeps
   release 1.0's pins (frozen passed). One `make signoff` from a fresh clone
   of b976a83 signs off releases 1.0 and 2.2 (runs/mend-2).
+- A forward job's first block marks both band buffers busy, tested at the
+  ports: the keep run holds pack_out from sample 2's first packed beat past
+  row block 2's first block, in release 2.2's bench (release22/5_bench.patch,
+  PE_ROWS 3 in sign-off and 4 in `make r22-bench-rows`) and in release 1.0's
+  own run `make bench-hold` (PE_ROWS 3 and 4, in CI). With buffer_busy <=
+  2'b11 taken out (tests/faults/packer_first_block_busy.patch), both fail
+  from sample 2's packed beat 4 on; sign-off's faults check planted it and
+  passed in both levels (mend-3).
 - CI builds releases 1.0 and 2.2 only; `make signoff` builds and signs off
   those two. Releases 1.1 and 2.0 were signed off at their release commits,
   4f2fb12 (run eco-5) and d317a43 (run speed-4). The scripts of releases 1.1,
@@ -407,6 +434,21 @@ Closed, each in route-6 unless named:
   ae0d52d.
 
 Open and known weaknesses:
+- `make signoff` of c98450f did not sign off release 2.2 (mend-3): its
+  detailed route differed from mend-1's and mend-2's at the same pinned
+  thread count, for a reason not found, and the post-route repair's one
+  delay cell left nets _13251_ and eco_hold_0_net13065 open. Release 2.2's
+  signed-off layout is mend-2's, built at b976a83, whose bench lacks the keep
+  run's hold from the first packed beat; that hold passed on mend-3's
+  build with gatesim 24 of 24. runs/signoff.csv keeps mend-2's rows.
+- Release 1.0's sign-off bench is the locked tb/, which holds pack_out at
+  no forward job's start, so a first block that did not mark both band
+  buffers busy passes it. The project's own run `make bench-hold` (release
+  1.0's bench with tests/bench/keep_hold.patch, at PE_ROWS 3 and 4) fails on
+  that fault, and sign-off's faults check plants it in both levels; the
+  coverage and mutant figures of dit_tile do not count that run. The hold's
+  length comes from the bench's block timing, and the run judges the packed
+  beats, not the cycle at which the job stopped.
 - The `--release` runs of dit_tile and dit_tile_1g_r22 on mend-2's build
   were not run.
 - Release 2.2's setup at func SS is +10.4 ps, 20 ps less than release
@@ -584,11 +626,11 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
 | tb/ | the top-level testbench, its bound checks, and the project's own SRAM and cell models |
 | formal/ | SBY proofs for the sequencer mutants |
 | model/ | the Python reference model and the case generator |
-| tests/ | generated cases (tests/cases), the four-state and scan shift benches, and the processing-element unit test |
+| tests/ | generated cases (tests/cases), the four-state and scan shift benches, the processing-element unit test, the bench patches of `make bench-hold` (tests/bench) and the deliberate RTL faults that sign-off plants (tests/faults) |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | one Tcl script per flow stage, the hand-off views, and the settings by stage |
 | scripts/ | CI steps, the bench runner and the project's own checks |
-| signoff/ | the sign-off configurations of release 1.0 (dit_tile), release 1.1 (dit_tile_eco), release 2.0 (dit_tile_1g) and release 2.1 (dit_tile_1g_eco), and the specification's locked limits |
+| signoff/ | the sign-off configurations of release 1.0 (dit_tile), release 1.1 (dit_tile_eco), release 2.0 (dit_tile_1g), release 2.1 (dit_tile_1g_eco) and release 2.2 (dit_tile_1g_r22), and the specification's locked limits |
 | eco/ | release 1.1: the RTL and test patches, the patch terms and the ECO scripts |
 | release2/ | release 2.0: the timing patch, settings, func SDC, the build folder's copy script, the spare-cell and scan-hop hold stages, and the make rules |
 | release21/ | release 2.1: the RTL and bench patches, the change list, its apply, route and finish stages, the DEF comparison, the checks and the make rules |
