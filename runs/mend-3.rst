@@ -81,7 +81,14 @@ func FF on the scan hop from u_packer.g_staging[6].lane_high[14]_reg/QN to
 u_pack_stage.entry_data[506]_reg/SI, where mend-1's repair found no hold
 under its target (worst +8.5 ps, shift FF), and put one delay cell
 (eco_hold_013084, HB1xp67) in front of the SI pin, which raised that hold to
-+15.0 ps. The delay cell's route left both nets of the cut open. Setup is as
++15.0 ps. Its two nets were never routed: the stage log has no line of
+the delay-cell route (eco/route.tcl), although 7_6_repair_hold_func_FF.nets.txt
+names both nets. eco/repair.sh decides whether to route with ``cat
+7_6_repair_*.nets.txt | grep -q .`` under ``set -o pipefail``; when grep
+exits before cat is done, cat ends on SIGPIPE (status 141), the test reads
+false and the script copies the repaired database unrouted. Run ten times
+on this build's files after the run, the test took the copy branch four
+times. The delay cell's nets were left open so. Setup is as
 mend-1's (+10.4 ps at func SS), and hold with the open nets reads +2.7 ps at
 func FF. Why detailed route differs at a pinned thread count was not found
 in this run; mend-2 had reproduced mend-1 byte for byte.
@@ -94,4 +101,6 @@ What was not run
 
 - The ``--release`` runs of either level.
 - A second build of release 2.2 to find which input or state makes detailed
-  route differ, and a route of the delay cell's two nets.
+  route differ, and a route of the delay cell's two nets. eco/repair.sh was
+  not changed: the same race stands in releases 1.1 and 2.0, whose repair
+  uses that script, wherever a repair adds a delay cell.

@@ -20,8 +20,8 @@ timing across a hierarchy is needed at this level.
 signed off at b976a83 (run mend-2). On this commit's code, c98450f, one
 `make signoff` from a fresh clone (run mend-3) signed off release 1.0 but
 not release 2.2: its detailed route came out different from mend-1's, and
-a hold delay cell that the post-route repair added left two nets open
-(routing, lvs and parasitics fail). Release 1.1 was
+a hold delay cell that the post-route repair added was left unrouted by a
+race in eco/repair.sh (routing, lvs and parasitics fail). Release 1.1 was
 signed off at its release commit 4f2fb12 (run eco-5) and release 2.0 at
 d317a43 (run speed-4); release 2.1 is not signed off. The scripts of all
 three, the ECO and metal-change scripts (eco/, release21/ bar its copy script
@@ -286,7 +286,8 @@ the keep run's hold from the first packed beat (release22/5_bench.patch)
 and the first-block busy fault that sign-off plants, did not sign off
 release 2.2: SIGNOFF FAIL, 26 passed, with routing, lvs and parasitics
 failing on two nets open at the delay cell eco_hold_013084 that its
-post-route repair put in front of u_pack_stage.entry_data[506]_reg/SI.
+post-route repair put in front of u_pack_stage.entry_data[506]_reg/SI and
+then left unrouted (a race in eco/repair.sh, listed below).
 Every stage to global route reproduced mend-1's figures; detailed route did
 not (wire length 600,262 against 600,294 um), and the repair read +2.5 ps of
 hold at func FF on that scan hop. Its function checks passed with the new
@@ -437,7 +438,12 @@ Open and known weaknesses:
 - `make signoff` of c98450f did not sign off release 2.2 (mend-3): its
   detailed route differed from mend-1's and mend-2's at the same pinned
   thread count, for a reason not found, and the post-route repair's one
-  delay cell left nets _13251_ and eco_hold_0_net13065 open. Release 2.2's
+  delay cell left nets _13251_ and eco_hold_0_net13065 open. They were never
+  routed: eco/repair.sh tests for nets to route with `cat ... | grep -q .`
+  under `set -o pipefail`, which reads false whenever cat ends on SIGPIPE
+  (four times in ten on mend-3's files), and then copies the database
+  unrouted. The script is unchanged and the race stands wherever releases
+  1.1, 2.0 and 2.2 add a delay cell. Release 2.2's
   signed-off layout is mend-2's, built at b976a83, whose bench lacks the keep
   run's hold from the first packed beat; that hold passed on mend-3's
   build with gatesim 24 of 24. runs/signoff.csv keeps mend-2's rows.
