@@ -282,19 +282,19 @@ grad_abort_early (006024c), checked on mend-1's database by a partial
 sign-off run (bench, gatesim, coverage and mutants passed), and documents.
 
 One `make signoff` from a fresh clone of c98450f (run mend-3), which adds
-the keep run's hold from the first packed beat (release22/5_bench.patch)
-and the first-block busy fault that sign-off plants, did not sign off
-release 2.2: SIGNOFF FAIL, 26 passed, with routing, lvs and parasitics
-failing on two nets open at the delay cell eco_hold_013084 that its
-post-route repair put in front of u_pack_stage.entry_data[506]_reg/SI and
-then left unrouted (a race in eco/repair.sh, listed below).
-Every stage to global route reproduced mend-1's figures; detailed route did
-not (wire length 600,262 against 600,294 um), and the repair read +2.5 ps of
-hold at func FF on that scan hop. Its function checks passed with the new
-bench: bench 16 of 16, gatesim 24 of 24, coverage 99.567% of lines and
-99.357% of branches, mutants 30 of 30 and 15 of 20, and the planted fault
-failed the keep run from sample 2's beat 4 on. Release 1.0 read SIGNOFF PASS
-in the same run (28 passed, faults among them) and equalled route-6.
+the keep run's hold from the first packed beat (release22/5_bench.patch) and
+the first-block busy fault that sign-off plants, did not sign off release
+2.2: SIGNOFF FAIL, 26 passed, with routing, lvs and parasitics failing on
+two nets open at the delay cell eco_hold_013084 that its post-route repair
+put in front of u_pack_stage.entry_data[506]_reg/SI and then left unrouted
+(a race in eco/repair.sh, listed below). Every stage to global route
+reproduced mend-1's figures; detailed route did not (wire length 600,262
+against 600,294 um), and the repair read +2.5 ps of hold at func FF on that
+scan hop. Its function checks passed with the new bench: bench 16 of 16,
+gatesim 24 of 24, coverage 99.567% of lines and 99.357% of branches, mutants
+30 of 30 and 15 of 20, and the planted fault failed the keep run from sample
+2's beat 4 on. Release 1.0 read SIGNOFF PASS in the same run (28 passed,
+faults among them) and equalled route-6.
 
 Release 2.2's figures, from mend-1 (equal to mend-2's sign-off figures):
 
@@ -443,10 +443,10 @@ Open and known weaknesses:
   under `set -o pipefail`, which reads false whenever cat ends on SIGPIPE
   (four times in ten on mend-3's files), and then copies the database
   unrouted. The script is unchanged and the race stands wherever releases
-  1.1, 2.0 and 2.2 add a delay cell. Release 2.2's
-  signed-off layout is mend-2's, built at b976a83, whose bench lacks the keep
-  run's hold from the first packed beat; that hold passed on mend-3's
-  build with gatesim 24 of 24. runs/signoff.csv keeps mend-2's rows.
+  1.1, 2.0 and 2.2 add a delay cell. Release 2.2's signed-off layout is
+  mend-2's, built at b976a83, whose bench lacks the keep run's hold from the
+  first packed beat; that hold passed on mend-3's build with gatesim 24 of
+  24. runs/signoff.csv keeps mend-2's rows.
 - Release 1.0's sign-off bench is the locked tb/, which holds pack_out at
   no forward job's start, so a first block that did not mark both band
   buffers busy passes it. The project's own run `make bench-hold` (release
