@@ -80,8 +80,8 @@ step "signoff lock, design, bench, coverage, mutants" signoff_partial build/ci/s
 step "release 2.2 build folder and its patched modules" make --no-print-directory r22-unchanged
 step "signoff lock, design, bench of release 2.2" signoff_partial build/ci/signoff_1g_r22.log \
     signoff run signoff/dit_tile_1g_r22.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_1g_r22
-step "release 2.2 abort tests at PE_ROWS 4" make --no-print-directory r22-bench-rows
-step "release 2.2 abort tests fail without the mend" make --no-print-directory r22-bench-fails
+start_step "release 2.2 abort tests at PE_ROWS 4" make --no-print-directory r22-bench-rows
+start_step "release 2.2 abort tests fail without the mend" make --no-print-directory r22-bench-fails
 finish_steps
 
 start_step "signoff early on the placed database" signoff_partial build/ci/signoff_early.log \
