@@ -308,6 +308,29 @@ unit:
 bench-hold:
 	bash tests/bench/run.sh keep
 
+# The route decision and route check of the post-route repair (eco/repair.sh, eco/routed.tcl) on
+# short and long repair lists, with the repair and route sessions stubbed (tests/repair_routes)
+.PHONY: check-repair-routes check-repair-routes-fails
+check-repair-routes:
+	bash tests/repair_routes/run.sh build/checks/repair_routes
+
+# The unmended decision of tests/faults/repair_route_race.patch, on a scratch copy of the script,
+# must leave the long list's nets unrouted and fail the route check
+REPAIR_ROUTES_BAD := build/checks/repair_routes_bad
+check-repair-routes-fails:
+	@rm -rf $(REPAIR_ROUTES_BAD) && mkdir -p $(REPAIR_ROUTES_BAD)/eco
+	@cp eco/repair.sh $(REPAIR_ROUTES_BAD)/eco/
+	@patch --quiet --forward --batch -p1 -d $(REPAIR_ROUTES_BAD) < tests/faults/repair_route_race.patch || \
+	  { echo "check-repair-routes-fails: FAILED, the patch does not apply"; exit 1; }
+	@if bash tests/repair_routes/run.sh $(REPAIR_ROUTES_BAD)/work $(REPAIR_ROUTES_BAD)/eco/repair.sh > $(REPAIR_ROUTES_BAD)/run.log 2>&1; then \
+	  cat $(REPAIR_ROUTES_BAD)/run.log; echo "check-repair-routes-fails: FAILED, the unmended decision passed"; exit 1; \
+	fi
+	@grep -q "^eco_routed: FAIL 50006 of 50006 listed nets" $(REPAIR_ROUTES_BAD)/run.log && \
+	  grep -q "^check_repair_routes: PASS none" $(REPAIR_ROUTES_BAD)/run.log || \
+	  { cat $(REPAIR_ROUTES_BAD)/run.log; echo "check-repair-routes-fails: FAILED, not for the unrouted nets alone"; exit 1; }
+	@grep -E "^eco_routed: FAIL [0-9]+ of|^check_repair_routes: FAIL delay" $(REPAIR_ROUTES_BAD)/run.log
+	@echo "check-repair-routes-fails: passed, the unrouted nets were caught"
+
 # The test command of the README, run by CI
 ci:
 	bash scripts/ci.sh

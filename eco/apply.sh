@@ -17,7 +17,8 @@ for patch_file in eco/*.patch; do
     echo "eco: applying $patch_file"
     patch --quiet --forward --batch -p1 -d "$copy" < "$patch_file" || { echo "eco: FAIL $patch_file does not apply"; exit 1; }
 done
-if find "$copy" -name '*.rej' -o -name '*.orig' | grep -q .; then
+leftovers=$(find "$copy" -name '*.rej' -o -name '*.orig') || { echo "eco: FAIL cannot search the copy for rejected or original files"; exit 1; }
+if [ -n "$leftovers" ]; then
     echo "eco: FAIL a patch left rejected or original files"
     exit 1
 fi

@@ -66,7 +66,7 @@ eco-route: eco-patch
 # patch was routed, and time the result in both modes on its own extraction. Fill and GDS are
 # release 1.0's own stages, run in the ECO's build folder; finishing reads 6_5_eco_shift.odb.
 eco-repair: eco-route
-	$(call run_eco_stage,7_6_repair,$(ECO_BUILD)/6_5_eco_shift.odb,$(ECO_BUILD)/6_4_route.odb eco/repair.sh eco/repair.tcl eco/route.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT),\
+	$(call run_eco_stage,7_6_repair,$(ECO_BUILD)/6_5_eco_shift.odb,$(ECO_BUILD)/6_4_route.odb eco/repair.sh eco/repair.tcl eco/routed.tcl eco/route.tcl flow/extract.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT),\
 	  OPENROAD="$(OPENROAD)" bash eco/repair.sh $(ECO_BUILD))
 
 eco-finish: eco-repair

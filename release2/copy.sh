@@ -20,7 +20,8 @@ for patch_file in "${patches[@]}"; do
     echo "release2: applying $patch_file"
     patch --quiet --forward --batch -p1 -d "$copy" < "$patch_file" || { echo "release2: FAIL $patch_file does not apply"; exit 1; }
 done
-if find "$copy/rtl" "$copy/tb" "$copy/model" -name '*.rej' -o -name '*.orig' | grep -q .; then
+leftovers=$(find "$copy/rtl" "$copy/tb" "$copy/model" -name '*.rej' -o -name '*.orig') || { echo "release2: FAIL cannot search the copy for rejected or original files"; exit 1; }
+if [ -n "$leftovers" ]; then
     echo "release2: FAIL a patch left rejected or original files"
     exit 1
 fi
@@ -30,7 +31,7 @@ fi
 mkdir -p "$copy/flow" "$copy/eco" "$copy/constraints"
 cp flow/*.tcl flow/*.py flow/*.mk "$copy/flow/"
 cp -r scripts "$copy/"
-cp eco/repair.sh eco/repair.tcl "$copy/eco/"
+cp eco/repair.sh eco/repair.tcl eco/routed.tcl "$copy/eco/"
 cp eco/route.tcl "$copy/eco/route_1_1.tcl"
 cp release2/route.tcl "$copy/eco/route.tcl"
 cp constraints/dit_tile.shift.sdc constraints/dit_tile.boundary.sdc "$copy/constraints/"

@@ -8,7 +8,7 @@ R2_EXTRA_INPUTS ?=
 R2_FLOORPLAN_INPUTS ?=
 R2_COPY_INPUTS := $(R2_COPY_SCRIPT) $(R2_EXTRA_INPUTS) release2/copy.sh $(wildcard release2/*.patch) release2/settings.tcl release2/dit_tile.func.sdc \
   $(ECO_PATCHES) $(DESIGN_JSON) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv model/*.py) \
-  $(wildcard flow/*.tcl flow/*.py flow/*.mk scripts/*) eco/repair.sh eco/repair.tcl eco/route.tcl release2/route.tcl \
+  $(wildcard flow/*.tcl flow/*.py flow/*.mk scripts/*) eco/repair.sh eco/repair.tcl eco/routed.tcl eco/route.tcl release2/route.tcl \
   constraints/dit_tile.shift.sdc constraints/dit_tile.boundary.sdc
 R2_COMMON = settings:$(R2_BUILD)/flow/settings.tcl settings:$(R2_BUILD)/flow/settings_1_0.tcl $(R2_BUILD)/flow/tech.tcl
 R2_SDC_FUNC = $(R2_BUILD)/constraints/dit_tile.func.sdc $(R2_BUILD)/constraints/dit_tile.boundary.sdc
@@ -68,7 +68,7 @@ r2-route: r2-cts
 
 # Post-route repair by release 1.1's method, which writes 6_5_eco_shift.odb for finishing
 r2-repair: r2-route
-	$(call run_r2_stage,7_6_repair,$(R2_BUILD)/6_5_eco_shift.odb,$(R2_BUILD)/6_4_route.odb $(R2_BUILD)/eco/repair.sh $(R2_BUILD)/eco/repair.tcl $(R2_BUILD)/eco/route.tcl $(R2_BUILD)/eco/route_1_1.tcl $(R2_BUILD)/flow/extract.tcl $(R2_COMMON) $(R2_SDC_FUNC) $(R2_SDC_SHIFT),\
+	$(call run_r2_stage,7_6_repair,$(R2_BUILD)/6_5_eco_shift.odb,$(R2_BUILD)/6_4_route.odb $(R2_BUILD)/eco/repair.sh $(R2_BUILD)/eco/repair.tcl $(R2_BUILD)/eco/routed.tcl $(R2_BUILD)/eco/route.tcl $(R2_BUILD)/eco/route_1_1.tcl $(R2_BUILD)/flow/extract.tcl $(R2_COMMON) $(R2_SDC_FUNC) $(R2_SDC_SHIFT),\
 	  OPENROAD="$(R2_OPENROAD)" bash eco/repair.sh .)
 
 r2-finish: r2-repair
@@ -129,6 +129,7 @@ r2-checks:
 	FOUR_STATE_RTL=$(R2_BUILD)/rtl FOUR_STATE_EXTRA=release2/tie_cells.v FOUR_STATE_WORK=$(R2_CHECKS)/four_state \
 	  bash scripts/four_state_sim.sh > $(R2_CHECKS)/four_state.log 2>&1 || failed="$$failed four-state-sim"; \
 	tail -n 1 $(R2_CHECKS)/four_state.log; \
+	$(MAKE) --no-print-directory check-repair-routes check-repair-routes-fails || failed="$$failed repair-routes"; \
 	if [ -n "$$failed" ]; then echo "r2-checks: FAILED:$$failed"; exit 1; fi; \
 	echo "r2-checks: passed"
 

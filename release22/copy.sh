@@ -17,8 +17,9 @@ for patch_file in "${patches[@]}"; do
     echo "release22: applying $patch_file"
     patch --quiet --forward --batch -p1 -d "$copy" < "$patch_file" || { echo "release22: FAIL $patch_file does not apply"; exit 1; }
 done
-if find "$copy/rtl" "$copy/tb" "$copy/model" "$copy/flow" "$copy/eco" "$copy/constraints" "$copy/scripts" \
-        -name '*.rej' -o -name '*.orig' | grep -q .; then
+leftovers=$(find "$copy/rtl" "$copy/tb" "$copy/model" "$copy/flow" "$copy/eco" "$copy/constraints" "$copy/scripts" \
+    -name '*.rej' -o -name '*.orig') || { echo "release22: FAIL cannot search the copy for rejected or original files"; exit 1; }
+if [ -n "$leftovers" ]; then
     echo "release22: FAIL a patch left rejected or original files"
     exit 1
 fi

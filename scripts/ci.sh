@@ -89,6 +89,8 @@ start_step "signoff early on the placed database" signoff_partial build/ci/signo
 start_step "signoff early on release 2.2's placed database" signoff_partial build/ci/signoff_early_1g_r22.log \
     signoff run signoff/dit_tile_1g_r22.toml --early build/dit_tile_1g_r22/5_place.odb -j 4 --out build/signoff/ci_early_1g_r22
 start_step "release 1.0 bench with the keep run's hold at PE_ROWS 3 and 4" make --no-print-directory bench-hold
+step "post-route repair routes its delay cells' nets, and the unmended decision fails" \
+    make --no-print-directory check-repair-routes check-repair-routes-fails
 finish_steps
 
 echo "ci: failed steps: ${failures[*]:-none}"

@@ -50,7 +50,7 @@ equiv_induct -seq 2
 equiv_status -assert
 YOSYS
     if ! timeout 600 yosys -q -l "$work/$module.log" "$work/$module.ys" > /dev/null 2>&1; then
-        grep -E "Unproven|ERROR|Found [0-9]+ unproven" "$work/$module.log" | head -n 10
+        grep -m 10 -E "Unproven|ERROR|Found [0-9]+ unproven" "$work/$module.log" || true
         fail "$module differs from the freeze or the proof did not finish, see $work/$module.log"
     fi
     grep -E "Found [0-9]+ \\\$equiv cells" "$work/$module.log" | tail -n 1

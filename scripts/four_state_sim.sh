@@ -49,7 +49,7 @@ status=$?
 grep "^four_state_tb:" "$work/sim.log"
 [ "$status" -eq 0 ] || fail "the simulation ended with status $status, see $work/sim.log"
 unexpected=$(grep -v -c -e "^four_state_tb:" -e "\$finish called at" "$work/sim.log")
-[ "$unexpected" -eq 0 ] || { grep -v -e "^four_state_tb:" -e "\$finish called at" "$work/sim.log" | head -n 5; fail "$unexpected unexpected lines from the simulator"; }
+[ "$unexpected" -eq 0 ] || { grep -m 5 -v -e "^four_state_tb:" -e "\$finish called at" "$work/sim.log"; fail "$unexpected unexpected lines from the simulator"; }
 grep -q "^four_state_tb: FAIL" "$work/sim.log" && fail "a control output was unknown or the run stalled"
 grep -q "^four_state_tb: PASS" "$work/sim.log" || fail "the simulation printed no verdict, see $work/sim.log"
 echo "four_state_sim: PASS no control output unknown after reset, $(( $(date +%s) - start )) s"

@@ -43,7 +43,7 @@ for task in "${tasks[@]}"; do
             *) what="$verdict" ;;
         esac
         echo "prove_mutants: FAIL $task ($seconds s, $what), log $work/$task.log"
-        grep -E "failed assertion|Assert failed|ERROR" "$work/$task.log" | sort -u | head -n 5 | sed 's/^/    /'
+        grep -E "failed assertion|Assert failed|ERROR" "$work/$task.log" | sort -u | sed -n '1,5s/^/    /p'
     fi
 done
 

@@ -94,3 +94,12 @@ name = "packer_first_block_busy"
 patch = "tests/faults/packer_first_block_busy.patch"
 build = "make r22-copy"
 fails = "bench"
+
+# The post-route repair must route every net that its delay cells split, whatever the length of its
+# repair lists (eco/repair.sh, checked by eco/routed.tcl); tests/repair_routes runs its route
+# decision on three short lists and a long one
+[[fault]]
+name = "repair_route_race"
+patch = "tests/faults/repair_route_race.patch"
+command = "make check-repair-routes"
+says = "has no route in 6_5_eco_shift.odb"

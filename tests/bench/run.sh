@@ -39,7 +39,8 @@ for patch_file in "${patches[@]}"; do
     echo "bench_hold: applying $patch_file"
     patch --quiet --forward --batch -p1 -d "$copy" < "$patch_file" || { echo "bench_hold: FAIL $patch_file does not apply"; exit 1; }
 done
-if find "$copy" -name '*.rej' -o -name '*.orig' | grep -q .; then
+leftovers=$(find "$copy" -name '*.rej' -o -name '*.orig') || { echo "bench_hold: FAIL cannot search the copy for rejected or original files"; exit 1; }
+if [ -n "$leftovers" ]; then
     echo "bench_hold: FAIL a patch applied at an offset or was rejected"
     exit 1
 fi
