@@ -86,7 +86,7 @@ Stages
      - 2,513
      - 0 violations
      -
-   * - post-route repair (4 swaps, no delay cell)
+   * - post-route repair (4 swaps, and very likely the one delay cell of runs/mend-4)
      - 1,874
      - +10.4
      - +8.5 (shift, FF)

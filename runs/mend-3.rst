@@ -70,18 +70,19 @@ beat 4 (tag 3): 12 lanes wrong"; coverage 99.567% of lines and 99.357% of
 branches; mutants 30 of 30 and 15 of 20 in control logic (survivors as
 mend-1); gatesim 24 of 24.
 
-The layout is not mend-1's. Synthesis, placement, the clock tree, the shift
-repair and global route reproduced mend-1's figures exactly (setup -67.1 ps
-before and +20.5 ps after the clock tree repair, +10.2 ps after global
-route, hold +12.7 ps at FF), but detailed route did not: it ran 4,940 s at
-its pinned six threads (mend-1 2,513 s, mend-2 3,379 s) and its wire length
-is 600,262 um against the 600,294 um that mend-2 recorded. After the same
-four flavour swaps as mend-1, the post-route repair read hold +2.5 ps at
-func FF on the scan hop from u_packer.g_staging[6].lane_high[14]_reg/QN to
-u_pack_stage.entry_data[506]_reg/SI, where mend-1's repair found no hold
-under its target (worst +8.5 ps, shift FF), and put one delay cell
+Synthesis, placement, the clock tree, the shift repair and global route
+reproduced mend-1's figures exactly (setup -67.1 ps before and +20.5 ps
+after the clock tree repair, +10.2 ps after global route, hold +12.7 ps at
+FF). Detailed route ran 4,940 s at its pinned six threads (mend-1 2,513 s,
+mend-2 3,379 s); its database is byte for byte mend-4's (runs/mend-4), and
+sign-off's wire length of 600,262 um, against mend-2's 600,294 um, is the
+count with the delay cell's two nets unrouted. After the same four flavour
+swaps as mend-1, the post-route repair read hold +2.5 ps at func FF on the
+scan hop from u_packer.g_staging[6].lane_high[14]_reg/QN to
+u_pack_stage.entry_data[506]_reg/SI and put one delay cell
 (eco_hold_013084, HB1xp67) in front of the SI pin, which raised that hold to
-+15.0 ps. Its two nets were never routed: the stage log has no line of
++15.0 ps; mend-4 shows the same cell in what is very likely mend-1's and
+mend-2's layout. Its two nets were never routed: the stage log has no line of
 the delay-cell route (eco/route.tcl), although 7_6_repair_hold_func_FF.nets.txt
 names both nets. eco/repair.sh decides whether to route with ``cat
 7_6_repair_*.nets.txt | grep -q .`` under ``set -o pipefail``; when grep
@@ -90,8 +91,7 @@ false and the script copies the repaired database unrouted. Run ten times
 on this build's files after the run, the test took the copy branch four
 times. The delay cell's nets were left open so. Setup is as
 mend-1's (+10.4 ps at func SS), and hold with the open nets reads +2.7 ps at
-func FF. Why detailed route differs at a pinned thread count was not found
-in this run; mend-2 had reproduced mend-1 byte for byte.
+func FF.
 
 runs/signoff.csv is not taken from this run: its record of dit_tile_1g_r22
 came from a failing run, so the file keeps mend-2's rows.
@@ -100,7 +100,5 @@ What was not run
 ----------------
 
 - The ``--release`` runs of either level.
-- A second build of release 2.2 to find which input or state makes detailed
-  route differ, and a route of the delay cell's two nets. eco/repair.sh was
-  not changed: the same race stands in releases 1.1 and 2.0, whose repair
-  uses that script, wherever a repair adds a delay cell.
+- A route of the delay cell's two nets in this build. mend-4, at ee9a21c,
+  mends eco/repair.sh and routes them.

@@ -5,8 +5,8 @@ Every run that decided something, in order. Slack is at the slow corner
 (SS, 0.63 V, 100 C) in the func mode. A figure that rests on the SRAMs'
 single typical view is an estimate. runs/signoff.csv is generated: the
 sign-off tool writes it with ``signoff run --record``. Its rows of dit_tile
-and dit_tile_1g_r22 come from mend-2, one ``make signoff`` of releases 1.0
-and 2.2, and those of dit_tile_eco and dit_tile_1g from speed-4, which
+and dit_tile_1g_r22 come from mend-4, one ``make signoff`` of releases 1.0
+and 2.2, which wrote them equal to mend-2's, and those of dit_tile_eco and dit_tile_1g from speed-4, which
 equal eco-5's and speed-3's.
 
 .. list-table::
@@ -266,10 +266,19 @@ equal eco-5's and speed-3's.
      - as mend-1
    * - :doc:`mend-3`
      - c98450f (fresh clone, one make signoff)
-     - releases 1.0 and 2.2 with the first-block fault planted: 1.0 SIGNOFF PASS (28 passed, faults among them), equal to route-6; 2.2 SIGNOFF FAIL (26 passed; routing, lvs and parasitics fail on two nets that the post-route delay cell left open), its detailed route not mend-1's
+     - releases 1.0 and 2.2 with the first-block fault planted: 1.0 SIGNOFF PASS (28 passed, faults among them), equal to route-6; 2.2 SIGNOFF FAIL (26 passed; routing, lvs and parasitics fail on two nets that the post-route delay cell left open, since eco/repair.sh's route decision raced)
      - +10.4 (2.2, extracted)
      - 0
      - +2.7 (2.2, func, FF, with the two nets open)
      - 0
      - 0 violations; 2 open nets (2.2)
      - as mend-1, and one delay cell
+   * - :doc:`mend-4`
+     - ee9a21c (fresh clone, one make signoff)
+     - releases 1.0 and 2.2 with the repair's route decision mended: SIGNOFF PASS for both (29 and 30 passed, lock and faults among them), own checks and views; 1.0 equal to route-6; 2.2's delay cell routed, every recorded figure equal to mend-2's
+     - +10.4 (2.2, extracted)
+     - 0
+     - +8.2 (2.2, func, FF)
+     - 0
+     - 0 (2.2)
+     - as mend-1

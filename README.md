@@ -16,12 +16,11 @@ timing across a hierarchy is needed at this level.
 
 `make signoff` builds and signs off two releases: release 1.0 (dit_tile,
 900 MHz), the die's reference outline and pins, and release 2.2
-(dit_tile_1g_r22, 1 GHz), the tile to take for both bins. Release 2.2 was
-signed off at b976a83 (run mend-2). On this commit's code, c98450f, one
-`make signoff` from a fresh clone (run mend-3) signed off release 1.0 but
-not release 2.2: its detailed route came out different from mend-1's, and
-a hold delay cell that the post-route repair added was left unrouted by a
-race in eco/repair.sh (routing, lvs and parasitics fail). Release 1.1 was
+(dit_tile_1g_r22, 1 GHz), the tile to take for both bins. One `make
+signoff` from a fresh clone of ee9a21c, this tree's code (run mend-4),
+signed off both: SIGNOFF PASS for dit_tile (29 checks passed) and
+dit_tile_1g_r22 (30), with the faults check, the own checks and check-views
+passed. Release 1.1 was
 signed off at its release commit 4f2fb12 (run eco-5) and release 2.0 at
 d317a43 (run speed-4); release 2.1 is not signed off. The scripts of all
 three, the ECO and metal-change scripts (eco/, release21/ bar its copy script
@@ -268,54 +267,46 @@ block 2's first block, which a job's first block that did not mark both band
 buffers busy fails. `make r22-bench-fails` shows each of the fault's cases
 failing on 2.1's sources.
 
-![release 2.2 tile](runs/mend-1.png)
+![release 2.2 tile](runs/mend-4.png)
 
-One `make signoff` from a fresh clone of commit b976a83, with build/ empty,
-built and signed off releases 1.0 and 2.2 in run mend-2, in 3 h 20 min:
-`signoff run` with `--record` reads SIGNOFF PASS for dit_tile (28 checks
-passed) and dit_tile_1g_r22 (29), the own checks and check-views of both
-passed, and release 1.0 came out equal to route-6. runs/signoff.csv comes
-from that build's records of both levels. Release 2.2's netlists and DEF
-are byte for byte those of mend-1, a development build of cabc5b5, where the
-figures below were first read. The commits after b976a83 add
-grad_abort_early (006024c), checked on mend-1's database by a partial
-sign-off run (bench, gatesim, coverage and mutants passed), and documents.
+One `make signoff` from a fresh clone of commit ee9a21c, with build/ empty
+and the locked files beside it, built and signed off releases 1.0 and 2.2
+in run mend-4, in 4 h 24 min: `signoff run` with `--record` reads SIGNOFF
+PASS for dit_tile (29 checks passed, lock among them) and dit_tile_1g_r22
+(30), the faults check caught both planted faults of release 2.2 and the one
+of release 1.0, the own checks and check-views of both passed, and release
+1.0 came out equal to route-6. runs/signoff.csv comes from that run; it
+wrote release 2.2's figures equal to mend-2's. Release 2.2's post-route
+repair swaps four cells and puts one delay cell (eco_hold_013084) in front
+of u_pack_stage.entry_data[506]_reg/SI, lifting that scan hop's hold at
+func FF from +2.5 to +15.0 ps, and routes its two nets with 0 violations.
+Every figure that sign-off records equals mend-2's (run at b976a83), whose
+netlists and DEF were byte for byte those of mend-1 (a development build of
+cabc5b5); no digest of those netlists was kept, so byte equality with this
+run's is not shown. The commits after ee9a21c
+change only documents and run records.
 
-One `make signoff` from a fresh clone of c98450f (run mend-3), which adds
-the keep run's hold from the first packed beat (release22/5_bench.patch) and
-the first-block busy fault that sign-off plants, did not sign off release
-2.2: SIGNOFF FAIL, 26 passed, with routing, lvs and parasitics failing on
-two nets open at the delay cell eco_hold_013084 that its post-route repair
-put in front of u_pack_stage.entry_data[506]_reg/SI and then left unrouted
-(a race in eco/repair.sh, listed below). Every stage to global route
-reproduced mend-1's figures; detailed route did not (wire length 600,262
-against 600,294 um), and the repair read +2.5 ps of hold at func FF on that
-scan hop. Its function checks passed with the new bench: bench 16 of 16,
-gatesim 24 of 24, coverage 99.567% of lines and 99.357% of branches, mutants
-30 of 30 and 15 of 20, and the planted fault failed the keep run from sample
-2's beat 4 on. Release 1.0 read SIGNOFF PASS in the same run (28 passed,
-faults among them) and equalled route-6.
-
-Release 2.2's figures, from mend-1 (equal to mend-2's sign-off figures):
+Release 2.2's figures, from mend-4 (equal to mend-1's and mend-2's where
+both were read):
 
 | target | limit | measured, release 2.2 | run |
 |---|---|---|---|
-| setup in every mode and corner | 1.000 ns at SS, no negative slack | +10.4 ps worst (func SS, emb_in_data[76] into the embedding beat register); func TT +165.9 ps, FF +206.5 ps; shift SS +3.47 ns | mend-1 |
-| hold in every mode and corner | no negative slack | func +8.2 ps at FF (scan_in[7] into a scan input), +11.8 ps at TT, +17.8 ps at SS; shift +8.5 ps at FF | mend-1 |
+| setup in every mode and corner | 1.000 ns at SS, no negative slack | +10.4 ps worst (func SS, emb_in_data[76] into the embedding beat register); func TT +165.9 ps, FF +206.5 ps; shift SS +3.47 ns | mend-4 |
+| hold in every mode and corner | no negative slack | func +8.2 ps at FF (scan_in[7] into a scan input), +11.8 ps at TT, +17.8 ps at SS; shift +8.5 ps at FF | mend-4 |
 | capture hold at the read-data D pins | timed and met | +12.2 ps at SS in sign-off's shift mode (counter_values[135] into s_axi_rdata[7]); +12.2, +14.6 and +16.5 ps at SS, TT and FF on the flow's extraction (`make r22-capture-hold`) | mend-1 |
 | gradient output after an abort | every beat of an earlier gradient's output, in order | the three abort tests of the fault's cases pass at PE_ROWS 3 and 4 and fail on 2.1 where each case applies; a fourth (grad_abort_early, commit 006024c) passes on both | mend-1 |
 | monitor keep-out | reachable by the die's wiring | open on M1 to M5 from (76.707, 0.000) to (96.707, 30.000) um in the abstract, with no cell, supply shape or wire there (check-views, floorplan check) | mend-1 |
-| outline, pins, pin order, ports | release 1.0's | equal to release 1.0's final database (sign-off frozen) | mend-1 |
-| clock-pin slew, port skew | 60 ps at TT, 50 ps | 26.1 ps, 30.9 ps | mend-1 |
+| outline, pins, pin order, ports | release 1.0's | equal to release 1.0's final database (sign-off frozen) | mend-4 |
+| clock-pin slew, port skew | 60 ps at TT, 50 ps | 26.1 ps, 30.9 ps | mend-4 |
 | insertion delay at SS | given to the die | core_clk 395.0 ps, axi_clk 404.9 ps | mend-1 |
-| slew, capacitance | Liberty and SDC limits | 0 over; worst slew 298.4 ps (limit 320) | mend-1 |
-| IR drop | 3% per rail | 1.43% at 88.01 mW (estimate) | mend-1 |
-| placed cells, utilization | | 67,538 cells, 59.93% | mend-1 |
-| routing, DRC, LVS | clean | 0 violations, DRC and LVS passed | mend-1 |
-| equivalence, gate-level simulation, bench | final netlist equal to the 2.2 RTL; bench passes | equiv, rtl and gatesim (24 of 24) passed; 16 bench items, 12,304 and 22,624 cycles per sample at 6 PEs | mend-1 |
-| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.57% lines, 99.36% branches with grad_abort_early (99.20% without); 100% and 75% (survivors 98, 102, 105, 108, 109) | mend-1 |
-| scan | 16 balanced chains, flushed | 3 chains of 1,155 flops and 13 of 1,154 (18,467 scan flops), all flushed (`make r22-checks`) | mend-1 |
-| hand-off views | loaded back, timing agrees with sign-off | check-views and check-views-fails passed | mend-1 build |
+| slew, capacitance | Liberty and SDC limits | 0 over; worst slew 298.4 ps (limit 320) | mend-4 |
+| IR drop | 3% per rail | 1.43% at 88.01 mW (estimate) | mend-4 |
+| placed cells, utilization | | 67,538 cells, 59.93% | mend-4 |
+| routing, DRC, LVS | clean | 0 of 68,773 nets open, 0 violations, DRC and LVS passed | mend-4 |
+| equivalence, gate-level simulation, bench | final netlist equal to the 2.2 RTL; bench passes | equiv, rtl and gatesim (24 of 24) passed; 16 bench items, 12,304 and 22,624 cycles per sample at 6 PEs | mend-4 |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.57% lines, 99.36% branches with grad_abort_early (99.20% without); 100% and 75% (survivors 98, 102, 105, 108, 109) | mend-4 |
+| scan | 16 balanced chains, flushed | 3 chains of 1,155 flops and 13 of 1,154 (18,467 scan flops), all flushed (`make r22-checks`) | mend-4 |
+| hand-off views | loaded back, timing agrees with sign-off | check-views and check-views-fails passed | mend-4 build |
 
 ## What is closed and what is open
 
@@ -419,7 +410,7 @@ Closed, each in route-6 unless named:
   shift mode and meet them (+12.2 ps at SS), and `make r22-capture-hold`
   fails on release 1.0's shift SDC, which drops them. The layout keeps
   release 1.0's pins (frozen passed). One `make signoff` from a fresh clone
-  of b976a83 signs off releases 1.0 and 2.2 (runs/mend-2).
+  of ee9a21c signs off releases 1.0 and 2.2 (runs/mend-4).
 - A forward job's first block marks both band buffers busy, tested at the
   ports: the keep run holds pack_out from sample 2's first packed beat past
   row block 2's first block, in release 2.2's bench (release22/5_bench.patch,
@@ -427,7 +418,24 @@ Closed, each in route-6 unless named:
   own run `make bench-hold` (PE_ROWS 3 and 4, in CI). With buffer_busy <=
   2'b11 taken out (tests/faults/packer_first_block_busy.patch), both fail
   from sample 2's packed beat 4 on; sign-off's faults check planted it and
-  passed in both levels (mend-3).
+  passed in both levels (mend-3, mend-4).
+- The post-route repair routes every net that its delay cells split.
+  eco/repair.sh lets grep read the repair lists itself and acts on its
+  status (names found: route; none: copy; a list unreadable: fail), and the
+  stage then fails on any listed net that its output database lacks or
+  leaves without a wire (eco/routed.tcl). `make check-repair-routes` runs
+  the script on three short lists and a 50,000-name one, with the repair and
+  route sessions stubbed and the route check as in the flow; with the former
+  decision `cat ... | grep -q .` under pipefail
+  (tests/faults/repair_route_race.patch) the check fails on all 50,006 nets
+  (`make check-repair-routes-fails`; on the patched script the test failed
+  in each of 20 runs), and sign-off's faults
+  check for dit_tile_1g_r22 plants that patch and passed (mend-4). Both run
+  in CI and in `make r22-checks`. On mend-3's database the route check
+  reports both of its open nets. The patch checks of the copy scripts
+  (eco/apply.sh, release2/, release21/, release22/copy.sh, tests/bench/run.sh)
+  test find's captured output instead of piping it into grep -q; a patch
+  applied at an offset still stops release2/copy.sh.
 - CI builds releases 1.0 and 2.2 only; `make signoff` builds and signs off
   those two. Releases 1.1 and 2.0 were signed off at their release commits,
   4f2fb12 (run eco-5) and d317a43 (run speed-4). The scripts of releases 1.1,
@@ -435,18 +443,12 @@ Closed, each in route-6 unless named:
   ae0d52d.
 
 Open and known weaknesses:
-- `make signoff` of c98450f did not sign off release 2.2 (mend-3): its
-  detailed route differed from mend-1's and mend-2's at the same pinned
-  thread count, for a reason not found, and the post-route repair's one
-  delay cell left nets _13251_ and eco_hold_0_net13065 open. They were never
-  routed: eco/repair.sh tests for nets to route with `cat ... | grep -q .`
-  under `set -o pipefail`, which reads false whenever cat ends on SIGPIPE
-  (four times in ten on mend-3's files), and then copies the database
-  unrouted. The script is unchanged and the race stands wherever releases
-  1.1, 2.0 and 2.2 add a delay cell. Release 2.2's signed-off layout is
-  mend-2's, built at b976a83, whose bench lacks the keep run's hold from the
-  first packed beat; that hold passed on mend-3's build with gatesim 24 of
-  24. runs/signoff.csv keeps mend-2's rows.
+- Releases 1.1 and 2.0 were signed off with the former route decision of
+  eco/repair.sh, at their release commits; their builds were not run again
+  with the mended script.
+- `make check-repair-routes` stubs the repair and route sessions: it tests
+  the script's decision and the route check on a small database, not
+  eco/route.tcl's routing, which only a flow run exercises.
 - Release 1.0's sign-off bench is the locked tb/, which holds pack_out at
   no forward job's start, so a first block that did not mark both band
   buffers busy passes it. The project's own run `make bench-hold` (release
@@ -455,7 +457,7 @@ Open and known weaknesses:
   coverage and mutant figures of dit_tile do not count that run. The hold's
   length comes from the bench's block timing, and the run judges the packed
   beats, not the cycle at which the job stopped.
-- The `--release` runs of dit_tile and dit_tile_1g_r22 on mend-2's build
+- The `--release` runs of dit_tile and dit_tile_1g_r22 on mend-4's build
   were not run.
 - Release 2.2's setup at func SS is +10.4 ps, 20 ps less than release
   2.0's, on the emb_in_data port path into the embedding beat register.
@@ -562,7 +564,9 @@ checks and runs `signoff run --early` on the placed database. For release
 2.2's flow through placement with the floorplan and keep-out checks (`make
 r22-check-placed`) and runs `signoff run --early` on that placed database.
 Beside the early runs it runs release 1.0's bench with the keep run's hold at
-PE_ROWS 3 and 4 (`make bench-hold`).
+PE_ROWS 3 and 4 (`make bench-hold`) and the post-route repair's route
+decision with its failing case (`make check-repair-routes`, `make
+check-repair-routes-fails`).
 
 | command | what it does |
 |---|---|
@@ -570,6 +574,8 @@ PE_ROWS 3 and 4 (`make bench-hold`).
 | `make model` | the model's self-test and the check of tests/cases |
 | `make unit` | the processing-element unit test |
 | `make bench-hold` | release 1.0's bench with tests/bench's patches (the keep run's hold of pack_out from a forward job's first packed beat) at PE_ROWS 3 and 4 (tests/bench/run.sh); sign-off's faults check plants tests/faults/packer_first_block_busy.patch and needs it to fail |
+| `make check-repair-routes` | the route decision of the post-route repair (eco/repair.sh) and its route check (eco/routed.tcl) on three short repair lists and a 50,000-name one, and on empty lists, with the repair and route sessions stubbed (tests/repair_routes); sign-off's faults check for dit_tile_1g_r22 plants tests/faults/repair_route_race.patch and needs it to fail |
+| `make check-repair-routes-fails` | the same run on a scratch copy of eco/repair.sh with tests/faults/repair_route_race.patch, which must fail the route check on all 50,006 listed nets |
 | `make place` | synthesis, floorplan, scan, power grid and placement into build/dit_tile/ |
 | `make gds` | the whole flow: clock tree, shift-mode repair, global and detailed route, ECO stage, fill and GDS |
 | `make views` | the hand-off views into build/dit_tile/views/: GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, plain SDC per mode and corner |
@@ -594,7 +600,7 @@ PE_ROWS 3 and 4 (`make bench-hold`).
 | `make eco-keepout-trial` | release 1.1: the patch placed clear of the release route's M2 and vias, and clear of its vias alone, set beside the flow's patch (a trial, not part of `make signoff`) |
 | `make r2-gds` | release 2.0: the build folder build/dit_tile_1g (release2/copy.sh), then every stage to the GDS, with the spare cells at the power grid, the scan-hop hold at global route and release 1.1's repair after routing, whose delay cells release2/route.tcl routes |
 | `make r2-signoff` | release 2.0: views, `make r2-checks`, `signoff run signoff/dit_tile_1g.toml --record`, which must read SIGNOFF PASS or OPEN, and `make check-views` in the build folder |
-| `make r2-checks` | release 2.0's own checks: scan shift simulation, chain tracer and floorplan, clock gating, Vt mix against 10% and the four-state run |
+| `make r2-checks` | release 2.0's own checks: scan shift simulation, chain tracer and floorplan, clock gating, Vt mix against 10%, the four-state run, and `make check-repair-routes` with its failing case |
 | `make r2-classes` | release 2.0: worst setup path by class at SS on a stage's database (R2_STAGE=5_place, 6_1_cts or 6_final) |
 | `make r2-leakage` | leakage at SS of release 2.0 against release 1.1 |
 | `make r21-gds` | release 2.1: the build folder build/dit_tile_1g_eco (release21/copy.sh) and the synthesized 2.1 RTL, then the change list applied to release 2.0's final database (`make r21-change`), its route with every other net held (`make r21-route`), the final views and the GDS |
@@ -605,9 +611,10 @@ PE_ROWS 3 and 4 (`make bench-hold`).
 | `make r2-repair-trial` | release 2.0: the post-route repair on a scratch copy of the routed build folder with the hold target raised to 16 ps, so that its delay cells are routed and timed, with a picture (a trial, not part of `make signoff`) |
 
 One `make signoff` from a fresh clone rebuilds every result from the
-committed files. It took 3 h 20 min on 15 cores for releases 1.0 and 2.2 in
-mend-2, with another build sharing the machine (3 h 12 min for releases 1.0,
-1.1 and 2.0 in speed-4, commit b965be6).
+committed files. It took 4 h 24 min on 15 cores for releases 1.0 and 2.2 in
+mend-4, with a CI rehearsal and a partial sign-off run sharing the machine for
+its first 23 minutes (3 h 20 min in mend-2; 3 h 12 min for releases 1.0, 1.1
+and 2.0 in speed-4, commit b965be6).
 
 The own checks are the scan shift simulation of the final netlist, the
 four-state reset simulation of the RTL, the equivalence of the RTL changed
@@ -632,7 +639,7 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
 | tb/ | the top-level testbench, its bound checks, and the project's own SRAM and cell models |
 | formal/ | SBY proofs for the sequencer mutants |
 | model/ | the Python reference model and the case generator |
-| tests/ | generated cases (tests/cases), the four-state and scan shift benches, the processing-element unit test, the bench patches of `make bench-hold` (tests/bench) and the deliberate RTL faults that sign-off plants (tests/faults) |
+| tests/ | generated cases (tests/cases), the four-state and scan shift benches, the processing-element unit test, the bench patches of `make bench-hold` (tests/bench), the post-route repair's route test (tests/repair_routes) and the deliberate faults that sign-off plants (tests/faults) |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | one Tcl script per flow stage, the hand-off views, and the settings by stage |
 | scripts/ | CI steps, the bench runner and the project's own checks |
