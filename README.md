@@ -429,9 +429,9 @@ Closed, each in route-6 unless named:
   decision `cat ... | grep -q .` under pipefail
   (tests/faults/repair_route_race.patch) the check fails on all 50,006 nets
   (`make check-repair-routes-fails`; on the patched script the test failed
-  in each of 20 runs), and sign-off's faults
-  check for dit_tile_1g_r22 plants that patch and passed (mend-4). Both run
-  in CI and in `make r22-checks`. On mend-3's database the route check
+  in each of 20 runs), and sign-off's faults check for dit_tile_1g_r22
+  plants that patch and passed (mend-4). Both run in CI and in `make
+  r22-checks`. On mend-3's database the route check
   reports both of its open nets. The patch checks of the copy scripts
   (eco/apply.sh, release2/, release21/, release22/copy.sh, tests/bench/run.sh)
   test find's captured output instead of piping it into grep -q; a patch
